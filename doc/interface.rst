@@ -51,9 +51,10 @@ A core reset alone:
 * clears every slice (all lines invalid, no pixel in flight), the blend-state
   table to its reset value, the quad credits and both L2 credit counters;
 * drops quads in flight; a quad that was accepted before the reset is lost;
-* drives ``sx0_ready`` and ``sx1_ready`` low from the first ``clk`` edge that
-  samples ``rst_n`` low until every slice has cleared its tags, 64 clocks after
-  the reset ends;
+* drives ``sx0_ready`` and ``sx1_ready`` low no later than the third rising
+  edge of ``clk`` that samples ``rst_n`` low, and keeps them low until every
+  slice has cleared its 64 tags and returned its quad credits, which takes at
+  most 100 ``clk`` cycles after ``rst_n`` rises;
 * drives ``l2f_link_up`` and ``l2e_link_up`` low (see the L2 channels);
 * leaves a register access in progress waiting. It is carried out exactly once
   after the core leaves reset, and ``rp_ack`` follows. A write to the table that
@@ -65,7 +66,9 @@ A register-port reset alone:
   which is reset by a synchronized copy of ``reg_rst_n``;
 * drops an access in progress. A write whose table update has not started is
   not applied. A table write or command whose drain has started completes in the
-  core, without an acknowledge;
+  core, without an acknowledge. Until ``STATUS[1]`` reads 0 again, a read of
+  that entry returns the old or the new value, and a later table write or
+  command waits for it;
 * leaves quads, pixels, lines and the L2 channels untouched.
 
 No port accepts a transfer while the logic behind it is in reset: the quad ports
@@ -270,7 +273,8 @@ arrive up to the input delay after the edge at which ``rp_req`` rises.
    * - 0x008
      - ``COMMAND``
      - write
-     - [0] flush, [1] invalidate; both set runs flush then invalidate. Reads 0.
+     - [0] flush, [1] invalidate; both set runs flush then invalidate. A write
+       of 0 is acknowledged without a drain. Reads 0.
    * - 0x00C
      - ``DROPPED_FILL_BEATS``
      - read
