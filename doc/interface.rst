@@ -452,6 +452,8 @@ With ``s = m(S.c, F_src)`` and ``d = m(D.c, F_dst)``:
      - reserved, as add
      - ``sat(s + d)``
 
+An alpha equation of 8 or above, under a color equation below 8, acts as add.
+
 A color equation of 8 or above selects an advanced equation for R, G and B, and
 A becomes ``sat(S.a + D.a - m(S.a, D.a))``. Factors and the alpha equation are
 then unused. With ``X = m(S.c, 255 - D.a) + m(D.c, 255 - S.a)``,
@@ -490,7 +492,7 @@ then unused. With ``X = m(S.c, 255 - D.a) + m(D.c, 255 - S.a)``,
 
 Each intermediate sum is computed at full width, and only the final value is
 clamped. The write mask then keeps ``D.c`` for every channel whose mask bit is
-0. The result replaces the sample's color. Samples that are not covered keep
+0, with blending enabled or disabled. The result replaces the sample's color. Samples that are not covered keep
 their color.
 
 Compression. After the blend, the pixel is written in canonical form: sample 0
