@@ -1,0 +1,69 @@
+# TOOLS
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+SYNTH_THREADS ?= 4
+SYNTH_VT ?= RVT LVT
+SYNTH_EFFORT ?= medium
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 1800
+
+BUILD ?= build
+CELLS_DIR ?= $(BUILD)/cells
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLICE_MACROS = fakeram_256x128 fakeram7_64x28 fakeregfile_128x64 fakeregfile_32x46
+
+# RTL and include folders of a level, as its design file lists them
+design_sources = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + ["+incdir+" + i for i in d.get("inc") or []]))' designs/$(1).json))
+
+# Slow-corner views in the order that synthesis reads them
+synth_liberty = $(foreach vt,$(SYNTH_VT),$(foreach family,SEQ INVBUF SIMPLE AO OA,$(lastword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))))
+
+# SYNTHESIS
+
+define synth_rules
+$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1).func.sdc designs/$(1).json $(CELLS_DIR)/synth_dont_use.txt \
+		$(filter-out +incdir+%,$(call design_sources,$(1))) $(2)
+	@mkdir -p $$(@D)
+	@echo "synthesis of $(1) into $$(@D)"
+	@SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+		$(SYNTH) tools/synth.tcl $(1) $$(@D) $(CELLS_DIR) $(call design_sources,$(1)) > $$(@D)/synth.log 2>&1 \
+		|| { tail -40 $$(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $$(@D)/synth.log
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+
+$(eval $(call synth_rules,rop_slice))
+$(eval $(call synth_rules,rop_top,$(wildcard $(BUILD)/rop_slice/views/rop_slice_ss.lib)))
+
+# EQUIVALENCE
+
+# The checker refuses paths through links, so it runs in the real folder of the level, with
+# its inputs one folder below. An x in the RTL, as the findings list it, lets any value pass.
+define equiv_rules
+$(BUILD)/$(1)/equiv/equivalent: $(BUILD)/$(1)/synth/$(1).v tools/equiv_job.yaml.in
+	@mkdir -p $$(@D)
+	@echo "equivalence of $(1) in $$(@D)"
+	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(call synth_liberty) $(3)) --threads $(EQUIV_THREADS) \
+		-o $$(@D)/$(1).ref.v --findings $$(@D)/findings.txt $(call design_sources,$(1)) > $$(@D)/ref.log 2>&1 \
+		|| { tail -20 $$(@D)/ref.log; exit 1; }
+	@sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(2)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+		-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+		-e "s|@LIBERTY@|$$(foreach lib,$(call synth_liberty) $(3),'$$(lib)',)|" -e "s|,\]|]|" \
+		-e "s|@GOLDEN_X@|$$$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $$(@D)/findings.txt && echo dont_care || echo free)|" \
+		tools/equiv_job.yaml.in > $$(@D)/job.yaml
+	@rm -f $$@
+	@cd $$(realpath $(BUILD)/$(1)) && $(EQUIV) --config equiv/job.yaml > equiv/eqcheck.out 2>&1; \
+		status=$$$$?; grep -h "Verdict" equiv/eqcheck.out; exit $$$$status
+	@touch $$@
+
+.PHONY: equiv-$(1)
+equiv-$(1): $(BUILD)/$(1)/equiv/equivalent
+endef
+
+$(eval $(call equiv_rules,rop_slice,'clk',$(addprefix $(KIT_LIB_DIR)/,$(addsuffix .lib,$(SLICE_MACROS)))))
