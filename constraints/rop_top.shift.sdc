@@ -1,0 +1,80 @@
+# CLOCKS
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 27 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# MODE
+
+set_case_analysis 1 [get_ports scan_en]    ;# shift: scan flops take SI
+set_case_analysis 1 [get_ports test_mode]  ;# shift: every clock gate is open and resets come from the pins
+
+# DRIVERS AND LOADS
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# PORT BUDGETS
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set reg_clk_outside [at_mean_arrival reg_clk]
+
+# quad ports from shader export
+set_input_delay {*}$clk_outside -max 400 [get_ports {sx0_valid sx0_quad* sx1_valid sx1_quad*}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {sx0_valid sx0_quad* sx1_valid sx1_quad*}]
+set_output_delay {*}$clk_outside -max 400 [get_ports {sx0_ready sx1_ready}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {sx0_ready sx1_ready}]
+
+# L2 fill channel
+set_output_delay {*}$clk_outside -max 450 [get_ports {l2f_req_valid l2f_req_tile* l2f_req_id* l2f_link_up}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {l2f_req_valid l2f_req_tile* l2f_req_id* l2f_link_up}]
+set_input_delay {*}$clk_outside -max 450 [get_ports {l2f_req_credit l2f_rsp_*}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {l2f_req_credit l2f_rsp_*}]
+
+# L2 evict channel
+set_output_delay {*}$clk_outside -max 450 [get_ports {l2e_valid l2e_tile* l2e_beat* l2e_data* l2e_link_up}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {l2e_valid l2e_tile* l2e_beat* l2e_data* l2e_link_up}]
+set_input_delay {*}$clk_outside -max 450 [get_ports l2e_credit]
+set_input_delay {*}$clk_outside -min 0 [get_ports l2e_credit]
+
+# register port
+set_input_delay {*}$reg_clk_outside -max 4000 [get_ports {rp_req rp_write rp_addr* rp_wdata*}]
+set_input_delay {*}$reg_clk_outside -min 0 [get_ports {rp_req rp_write rp_addr* rp_wdata*}]
+set_output_delay {*}$reg_clk_outside -max 4000 [get_ports {rp_ack rp_rdata*}]
+set_output_delay {*}$reg_clk_outside -min 0 [get_ports {rp_ack rp_rdata*}]
+
+# scan chains, on the west edge beside the quad ports
+set_input_delay {*}$clk_outside -max 400 [get_ports scan_in*]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$clk_outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
+
+# RESETS
+
+# rst_n and reg_rst_n are asynchronous and held by the tester during shift. Test mode takes them
+# from the pins to every flop, so bound them to one shift period and drop their hold check.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]  ;# no clock launches a reset
+
+# REGISTER PORT CROSSINGS
+
+# Request, acknowledge and the reg_rst_n copy cross through two-flop synchronizers, and address,
+# write data and read data are held while they cross. Bound every reg_clk and clk crossing to one
+# clk period, so that each arrives within a cycle of its synchronizer, and drop hold between the
+# asynchronous clocks.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks reg_clk] -to [get_clocks clk]  ;# request, reg_rst_n copy, held address and data
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]  ;# asynchronous clocks
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks reg_clk]  ;# acknowledge and held read data
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]  ;# asynchronous clocks
