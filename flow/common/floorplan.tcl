@@ -1,0 +1,69 @@
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc bus {name low high} {
+  set bits {}
+  for {set i $low} {$i <= $high} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# A hard placement blockage with the rows under it removed, so that neither
+# cells nor taps land there. Rows are cut before tapcell, which caps the ends.
+proc keep_out {x_low y_low x_high y_high} {
+  set block [ord::get_db_block]
+  set box [list [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]]
+  lassign $box left bottom right top
+  odb::dbBlockage_create $block {*}$box
+
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $top || [$row_box yMax] <= $bottom
+        || [$row_box xMin] >= $right || [$row_box xMax] <= $left} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$row_box yMin]
+    set row_left [$row_box xMin]
+    set row_right [$row_box xMax]
+    odb::dbRow_destroy $row
+
+    set west_sites [expr {($left - $row_left) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_left $y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_start [expr {$row_left + (($right - $row_left + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {($row_right - $east_start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}

@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common floorplan.tcl]
+
+load_stage floorplan
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# The M5 straps are the slice's supply pins. The top drops its M6 and M7
+# straps onto them.
+define_pdn_grid -name core -pins M5
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The bank regions have no rails across the routing bands, so without a link
+# there the pair regions and the centre would be separate grids. M4 pairs run
+# over the row-free strips that the floorplan left for them, which span the
+# core.
+set core [[ord::get_db_block] getCoreArea]
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box dx] < [$core dx]} {
+    continue
+  }
+  set middle [microns [expr {([$box yMin] + [$box yMax]) / 2 - [$core yMin]}]]
+  add_pdn_stripe -grid core -layer M4 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset [expr {$middle - $strap_width - $strap_spacing / 2.0}] -number_of_straps 1
+}
+add_pdn_connect -grid core -layers {M4 M5}
+
+# MACROS
+# The SRAMs carry their supply as M4 stripes across their width, so the core
+# straps that cross them are joined to those stripes and nothing else is added.
+define_pdn_grid -name srams -macro -cells $sram_masters -halo "$macro_halo $macro_halo $macro_halo $macro_halo" \
+  -grid_over_boundary
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn
+write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef

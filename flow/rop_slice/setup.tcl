@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] .. common kit.tcl]
+
+set design rop_slice
+
+# FLOORPLAN
+set utilization 0.54               ;# cells with scan flops, and macros, over the core
+set aspect 1.5                     ;# width over height, north edge long
+set height_step 2.16               ;# eight rows and 45 M4 tracks
+set width_step 0.432               ;# sites, M3, M4 and M5 tracks
+set core_inset {0.216 0.27 0.216 0.54}  ;# west, south, east, north
+set channel_width 21.6             ;# between the banks of a pair
+set mouth_depth 12.0               ;# keep-out over each channel mouth
+set macro_halo 1.08
+set quad_ram_gap 10.8              ;# tag and queue RAMs, either side of the centre line
+set quad_ram_depth 5.4             ;# rows between the north pins and those RAMs
+set tap_distance 25
+
+# PINS
+set pin_layer M5
+set pin_spacing 3                  ;# tracks
+
+# POWER
+set band_bars 2                    ;# M4 supply pairs across the routing bands
+set bar_gap 1.08                   ;# rows left out under each pair
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.24
+set strap_pitch 10.8
+set strap_offset 2.7
+
+# PLACEMENT AND ROUTING
+set signal_layers M2-M5
+set clock_layers M4-M5
+set place_density 0.62
+set scan_chains 4
+set scan_exclude {}
+set scan_band 5.4                  ;# serpentine band height of the chains
+set scan_edge north                ;# where the scan pins are

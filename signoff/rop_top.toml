@@ -1,0 +1,71 @@
+include = "signoff/rop_top.limits.toml"
+design = "designs/rop_top.json"
+patience = 8
+
+[files]
+synth = "build/rop_top/synth/rop_top.v"
+def = "build/rop_top/final/rop_top.def"
+gds = "build/rop_top/final/rop_top.gds"
+
+# Scan ports, and the functional budgets kept in shift mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["sx0_*", "sx1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["l2f_*", "l2e_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["rp_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rop_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rop_top.shift.sdc"]
+
+# Hardened slice
+[[macro]]
+name = "rop_slice"
+lef = "build/rop_slice/views/rop_slice.lef"
+gds = "build/rop_slice/final/rop_slice.gds"
+lib = { slow = "build/rop_slice/views/rop_slice_ss.lib", typical = "build/rop_slice/views/rop_slice_tt.lib", fast = "build/rop_slice/views/rop_slice_ff.lib" }
+
+# SRAM views and models
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["model/macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/macros/fakeregfile_32x46.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after the first global placement"
