@@ -21,12 +21,16 @@ We size the block from the fill-rate target.
   carry four pixels each. Ports and slices are matched, with no slack on
   either side.
 * A pixel whose covered samples touch k of its stored colors holds the lanes
-  for ceil(k/L) clocks. With the planned L = 2 lanes, pixels of one or two
-  colors take one clock and the block sustains eight pixels per clock on them.
-  A pixel of three or four colors takes two clocks.
+  for ceil(k/L) clocks. L was planned at 2 and was set after the trial
+  synthesis of the slice, to the value that brings the slice nearest its
+  estimate of 26,000 cells: the same RTL gave 31,103 cells with two lanes and
+  26,728 with one, both meeting 1.111 ns by the synthesis estimate. We build
+  L = 1, so a pixel of one color takes one clock and a pixel of k colors takes
+  k clocks. The block sustains eight pixels per clock on pixels of one color.
 
 Full rate therefore needs full quads, traffic spread over all eight slices,
-pixels of at most two colors, and tiles that are already resident. A quad goes
+pixels whose covered samples touch one color, and tiles that are already
+resident. A quad goes
 to slice ``{tile_y[0], tile_x[1:0]}``, so any 4x2 block of tiles touches every
 slice once. The sustained-workload run measures 31.95 samples per clock or
 more on such traffic (see Verification).
@@ -354,8 +358,8 @@ slots, sends them against slot credits, and sends the fill request only once
 every evict beat of the slice has its ``ev_done``. A flush evicts every dirty
 line this way and signals ``sts_cmd_done`` once every ``ev_done`` is in.
 
-Blend lanes. L = 2 lanes. A pixel touching k colors holds P3 for ceil(k/2)
-clocks, which stalls only P1 and P2.
+Blend lanes. L = 1 lane (see Throughput). A pixel touching k colors holds P3
+for ceil(k/L) clocks, which stalls only P1 and P2.
 
 Blend pipeline boundary
 -----------------------
@@ -408,7 +412,7 @@ write registers beside the banks are loaded.
 
 After P3 nothing stalls, so a pixel accepted by P3 reaches P6 after a fixed
 number of clocks, counted from its last clock in P3. The number of lanes is the
-parameter ``LANES`` (1 to 4, 2 by default).
+parameter ``LANES`` (1 to 4, 1 by default).
 
 Fills and evicts
 ----------------

@@ -1,6 +1,6 @@
 // Blend pipeline of a slice, stages P3 to P6.
 module rop_blend_pipe #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
