@@ -293,8 +293,10 @@ Other addresses read 0 and ignore writes, and are acknowledged.
 A write to ``BLEND_STATE0`` or ``BLEND_STATE1`` closes both quad ports, waits
 until no quad is held at the top and every slice is idle with all its quad
 credits returned, writes the entry and every slice's copy, reopens the ports and
-then acknowledges. Quads accepted before the acknowledge blend with the old
-value, and quads accepted after it with the new one. A write to ``COMMAND`` runs
+then acknowledges. Quads accepted before the ports close blend with the old
+value. The ports reopen only once every copy is written, so quads accepted
+after they reopen, and every quad accepted after the acknowledge, blend with
+the new one. A write to ``COMMAND`` runs
 the same drain, then the command in every slice, and acknowledges when every
 slice has finished. A flush writes back every dirty line and marks it clean, and
 it finishes only once the credit of every beat that it sent is back. An
