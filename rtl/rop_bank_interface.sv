@@ -53,7 +53,7 @@ module rop_bank_interface (
   logic [3:0]   side_coverage;
   logic [9:0]   side_id;
   logic [3:0]   side_state;
-  logic [127:0] side_word;
+  logic [127:0] side_word [2];
   logic [7:0]   side_mask;
 
   logic         skid_valid;
@@ -61,13 +61,14 @@ module rop_bank_interface (
   logic [3:0]   skid_coverage;
   logic [9:0]   skid_id;
   logic [3:0]   skid_state;
-  logic [127:0] skid_word;
+  logic [127:0] skid_word [2];
   logic [7:0]   skid_mask;
 
   logic         p2_taken;
   logic         p2_free;
   logic         p2_kept;
   logic [60:0]  p2_state_bits;
+  logic [127:0] p2_pair_word [2];
   logic         load_from_skid;
   logic         load_from_side;
   logic         skid_load;
@@ -158,7 +159,14 @@ module rop_bank_interface (
     end
   end
 
-  assign side_word = bank_data[{side_id[2], side_id[0]}];
+  // Each pair picks its word by y[0] in its own channel, and the pair
+  // registers below stay there too. The choice between the pairs by x[0] is
+  // made at the far end, in front of P3, so every read bit crosses the band
+  // over the inner banks once, with a clock of its own.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair_word
+    assign side_word[pair] = side_id[2] ? bank_data[2 + pair] : bank_data[pair];
+  end
+
   assign side_mask = mask_read_data[{side_id[2:0], 3'b000} +: 8];
 
   // P2 REGISTERS AND SKID
@@ -190,18 +198,30 @@ module rop_bank_interface (
       p2_color      <= skid_color;
       p2_coverage   <= skid_coverage;
       p2_id         <= skid_id;
-      p2_word       <= skid_word;
       p2_mask       <= skid_mask;
       p2_state_bits <= {state_entry[63:32], state_entry[28:0]};
     end else if (load_from_side) begin
       p2_color      <= side_color;
       p2_coverage   <= side_coverage;
       p2_id         <= side_id;
-      p2_word       <= side_word;
       p2_mask       <= side_mask;
       p2_state_bits <= {state_entry[63:32], state_entry[28:0]};
     end
   end
+
+  // P2 WORDS BY PAIR
+  // Only the pixel's own pair loads, since the other half is never read.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_p2_pair
+    always_ff @(posedge clk) begin
+      if (load_from_skid & (skid_id[0] == pair[0])) begin
+        p2_pair_word[pair] <= skid_word[pair];
+      end else if (load_from_side & (side_id[0] == pair[0])) begin
+        p2_pair_word[pair] <= side_word[pair];
+      end
+    end
+  end
+
+  assign p2_word = p2_id[0] ? p2_pair_word[1] : p2_pair_word[0];
 
   // Bits 31:29 of word 0 are always zero, so they get no register.
   assign p2_state = {p2_state_bits[60:29], 3'b000, p2_state_bits[28:0]};
