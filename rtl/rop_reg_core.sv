@@ -82,6 +82,9 @@ module rop_reg_core (
   logic [15:0] dropped;
   logic [31:0] status;
   logic [31:0] register_value;
+  logic        redo;
+  logic        table_acked;
+  logic        redo_start;
 
   // REQUEST CROSSING
   // The handshake is reset by the register-port reset only. A core reset
@@ -102,7 +105,7 @@ module rop_reg_core (
   assign needs_drain = write & (is_table | (is_command & (write_data[1:0] != 2'b00)));
 
   // HANDSHAKE
-  assign start = (handshake == HS_IDLE) & request_seen & core_up & needs_drain & (operation == OP_IDLE);
+  assign start = (handshake == HS_IDLE) & request_seen & core_up & needs_drain & (operation == OP_IDLE) & ~redo;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
@@ -111,7 +114,7 @@ module rop_reg_core (
     end else begin
       case (handshake)
         HS_IDLE: begin
-          if (request_seen && core_up) begin
+          if (request_seen && core_up && !redo) begin
             if (!needs_drain) begin
               handshake <= HS_ACK;
               ack <= 1'b1;
@@ -142,6 +145,32 @@ module rop_reg_core (
     end
   end
 
+  // REDO AFTER A CORE RESET
+  // A core reset clears the table. A table write that is still being
+  // acknowledged is written again once the core is up, so the requester never
+  // sees its write lost. Later requests wait for that.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      table_acked <= 1'b0;
+    end else if (handshake == HS_WAIT && op_done) begin
+      table_acked <= ~op_is_command;
+    end else if (handshake == HS_IDLE) begin
+      table_acked <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      redo <= 1'b0;
+    end else if (handshake == HS_ACK && !core_up && table_acked) begin
+      redo <= 1'b1;
+    end else if (redo && op_done) begin
+      redo <= 1'b0;
+    end
+  end
+
+  assign redo_start = redo & core_up & (operation == OP_IDLE);
+
   // READ DATA
   // Captured with the acknowledge and held until the next access, so the
   // register side can take it on any edge after it sees the acknowledge.
@@ -166,7 +195,7 @@ module rop_reg_core (
   // The enables here and of the operation registers below leave out the
   // address and data, which come from reg_clk, so the registers can be gated.
   always_ff @(posedge clk) begin
-    if (handshake == HS_IDLE && request_seen && core_up) begin
+    if (handshake == HS_IDLE && request_seen && core_up && !redo) begin
       read_data <= write ? 32'd0 : register_value;
     end
   end
@@ -178,7 +207,7 @@ module rop_reg_core (
   assign drained = ~ports_ready & quads_empty & credits_full & (&slice_idle);
 
   always_ff @(posedge clk) begin
-    if (handshake == HS_IDLE && request_seen && operation == OP_IDLE) begin
+    if (handshake == HS_IDLE && request_seen && operation == OP_IDLE && !redo) begin
       op_is_command <= ~is_table;
       op_code <= write_data[1:0];
       op_index <= address[6:3];
@@ -197,7 +226,7 @@ module rop_reg_core (
       op_done <= 1'b0;
       case (operation)
         OP_IDLE: begin
-          if (start) begin
+          if (start | redo_start) begin
             operation <= OP_DRAIN;
           end
         end

@@ -110,6 +110,8 @@ module rop_tag_order (
   logic        walk_last;
   logic        walk_step;
   logic        walk_done_q;
+  logic        walk_skip;
+  logic [63:0] line_dirty;
   logic        reset_credits;
   logic [3:0]  credit_pending;
   logic        credit_emit;
@@ -211,7 +213,7 @@ module rop_tag_order (
       port_write_next   = 1'b1;
       port_address_next = walk_index;
       port_data_next    = {2'b10, walk_word[25:0]};
-    end else if (walk_state == WALK_READ) begin
+    end else if (walk_state == WALK_READ && line_dirty[walk_index]) begin
       port_enable_next  = 1'b1;
       port_address_next = walk_index;
     end else if (tag_write) begin
@@ -248,7 +250,8 @@ module rop_tag_order (
   // clock. A flush reads each word and hands each dirty line to the evict
   // engine, then writes it back clean.
   assign walk_last = walk_index == 6'd63;
-  assign walk_step = (walk_state == WALK_CLEAR) | ((walk_state == WALK_DECIDE) & (~walk_dirty | evict_ready));
+  assign walk_skip = (walk_state == WALK_READ) & ~line_dirty[walk_index];
+  assign walk_step = (walk_state == WALK_CLEAR) | walk_skip | ((walk_state == WALK_DECIDE) & (~walk_dirty | evict_ready));
   assign reset_credits = walk_step & walk_last & walk_after_reset;
 
   always_ff @(posedge clk) begin
@@ -270,7 +273,14 @@ module rop_tag_order (
             walk_after_reset <= 1'b0;
           end
         end
-        WALK_READ: walk_state <= WALK_WAIT;
+        WALK_READ: begin
+          if (walk_skip) begin
+            walk_index <= walk_index + 6'd1;
+            if (walk_last) walk_state <= WALK_IDLE;
+          end else begin
+            walk_state <= WALK_WAIT;
+          end
+        end
         WALK_WAIT: walk_state <= WALK_CAPTURE;
         WALK_CAPTURE: walk_state <= WALK_DECIDE;
         default: begin
@@ -289,6 +299,16 @@ module rop_tag_order (
   end
 
   assign walk_done = walk_done_q;
+
+  // DIRTY LINES
+  // A copy of each tag's dirty bit, set by every quad tag write and cleared
+  // by the walks, so a flush reads only the tags of dirty lines.
+  for (genvar line = 0; line < 64; line++) begin : g_line_dirty
+    always_ff @(posedge clk) begin
+      if (!rst_n) line_dirty[line] <= 1'b0;
+      else if (port_enable_next && port_write_next && port_address_next == 6'(line)) line_dirty[line] <= port_data_next[DIRTY];
+    end
+  end
 
   // REFERENCE COUNTS
   // Up by the covered pixels of a quad as it enters P0, down by one as each
