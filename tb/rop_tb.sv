@@ -1,0 +1,1236 @@
+// Self-checking testbench of rop_top against the reference model.
+module rop_tb;
+  import rop_ref_pkg::*;
+  import rop_tb_pkg::*;
+
+  localparam int CORE_RESET_CLOCKS = 24;
+  localparam int REG_RESET_CYCLES = 4;
+  localparam int WATCHDOG_CLOCKS = 400000;
+  localparam real RESET_DELAY = 0.1;  // ns after the edge, so that the next edge is the first to sample it
+
+  localparam int GEN_OFF = 0;
+  localparam int GEN_RANDOM = 1;
+  localparam int GEN_TILES = 2;
+  localparam int GEN_NEW_TILES = 3;
+  localparam int GEN_PAIRS = 4;
+
+  localparam int ACKED = 0;
+
+  // CLOCKS
+  real  clk_period = 1.111;
+  real  reg_period = 10.0;
+  real  reg_phase;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  // Halves are rounded to the picosecond so that the period is exact.
+  initial begin
+    real high_time;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.111;
+    high_time = real'(int'(clk_period * 500.0 - 0.5)) / 1000.0;
+    forever begin
+      #(clk_period - high_time) clk = 1'b1;
+      #(high_time) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    int seed_value;
+    if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
+    reg_phase = 0.5 + real'(mix64(64'(seed_value))  % 64'd9000) / 1000.0;
+    #(reg_phase);
+    forever begin
+      #(reg_period / 2.0) reg_clk = 1'b1;
+      #(reg_period / 2.0) reg_clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle++;
+
+  // DESIGN
+  logic         rst_n = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic [35:0]  scan_out;
+  logic         sx0_valid;
+  logic         sx0_ready;
+  logic [175:0] sx0_quad;
+  logic         sx1_valid;
+  logic         sx1_ready;
+  logic [175:0] sx1_quad;
+  logic         l2f_req_valid;
+  logic [25:0]  l2f_req_tile;
+  logic [8:0]   l2f_req_id;
+  logic         l2f_req_credit;
+  logic         l2f_rsp_valid;
+  logic [8:0]   l2f_rsp_id;
+  logic [3:0]   l2f_rsp_beat;
+  logic [255:0] l2f_rsp_data;
+  logic         l2e_valid;
+  logic [25:0]  l2e_tile;
+  logic [3:0]   l2e_beat;
+  logic [255:0] l2e_data;
+  logic         l2e_credit;
+  logic         l2f_link_up;
+  logic         l2e_link_up;
+  logic         rp_req;
+  logic         rp_write;
+  logic [11:0]  rp_addr;
+  logic [31:0]  rp_wdata;
+  logic         rp_ack;
+  logic [31:0]  rp_rdata;
+  logic         drivers_enable = 1'b1;
+
+  rop_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (36'd0),
+    .scan_out       (scan_out),
+    .sx0_valid      (sx0_valid),
+    .sx0_ready      (sx0_ready),
+    .sx0_quad       (sx0_quad),
+    .sx1_valid      (sx1_valid),
+    .sx1_ready      (sx1_ready),
+    .sx1_quad       (sx1_quad),
+    .l2f_req_valid  (l2f_req_valid),
+    .l2f_req_tile   (l2f_req_tile),
+    .l2f_req_id     (l2f_req_id),
+    .l2f_req_credit (l2f_req_credit),
+    .l2f_rsp_valid  (l2f_rsp_valid),
+    .l2f_rsp_id     (l2f_rsp_id),
+    .l2f_rsp_beat   (l2f_rsp_beat),
+    .l2f_rsp_data   (l2f_rsp_data),
+    .l2e_valid      (l2e_valid),
+    .l2e_tile       (l2e_tile),
+    .l2e_beat       (l2e_beat),
+    .l2e_data       (l2e_data),
+    .l2e_credit     (l2e_credit),
+    .l2f_link_up    (l2f_link_up),
+    .l2e_link_up    (l2e_link_up),
+    .rp_req         (rp_req),
+    .rp_write       (rp_write),
+    .rp_addr        (rp_addr),
+    .rp_wdata       (rp_wdata),
+    .rp_ack         (rp_ack),
+    .rp_rdata       (rp_rdata)
+  );
+
+  // BENCH UNITS
+  rop_quad_driver u_sx0 (
+    .clk    (clk),
+    .enable (drivers_enable),
+    .ready  (sx0_ready),
+    .valid  (sx0_valid),
+    .quad   (sx0_quad)
+  );
+
+  rop_quad_driver u_sx1 (
+    .clk    (clk),
+    .enable (drivers_enable),
+    .ready  (sx1_ready),
+    .valid  (sx1_valid),
+    .quad   (sx1_quad)
+  );
+
+  rop_reg_driver u_reg (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .rp_req    (rp_req),
+    .rp_write  (rp_write),
+    .rp_addr   (rp_addr),
+    .rp_wdata  (rp_wdata),
+    .rp_ack    (rp_ack),
+    .rp_rdata  (rp_rdata)
+  );
+
+  rop_l2_model u_l2 (
+    .clk            (clk),
+    .l2f_link_up    (l2f_link_up),
+    .l2e_link_up    (l2e_link_up),
+    .l2f_req_valid  (l2f_req_valid),
+    .l2f_req_tile   (l2f_req_tile),
+    .l2f_req_id     (l2f_req_id),
+    .l2f_req_credit (l2f_req_credit),
+    .l2f_rsp_valid  (l2f_rsp_valid),
+    .l2f_rsp_id     (l2f_rsp_id),
+    .l2f_rsp_beat   (l2f_rsp_beat),
+    .l2f_rsp_data   (l2f_rsp_data),
+    .l2e_valid      (l2e_valid),
+    .l2e_tile       (l2e_tile),
+    .l2e_beat       (l2e_beat),
+    .l2e_data       (l2e_data),
+    .l2e_credit     (l2e_credit)
+  );
+
+  rop_checker u_checker (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .sx0_valid   (sx0_valid),
+    .sx0_ready   (sx0_ready),
+    .sx0_quad    (sx0_quad),
+    .sx1_valid   (sx1_valid),
+    .sx1_ready   (sx1_ready),
+    .sx1_quad    (sx1_quad),
+    .l2f_link_up (l2f_link_up),
+    .l2e_link_up (l2e_link_up),
+    .rp_req      (rp_req),
+    .rp_ack      (rp_ack)
+  );
+
+  // END OF RUN
+  string test_name;
+  int    seed;
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("quads %0d, pixels %0d, fills %0d, evicts %0d, fill beats %0d, evict beats %0d, clocks %0d",
+               quads_applied, pixels_applied, fills_predicted, evicts_predicted, u_l2.fill_beats, u_l2.evict_beats, cycle);
+      $display("pixels reading 1, 2, 3 and 4 colors: %0d %0d %0d %0d", pixels_by_colors[1], pixels_by_colors[2],
+               pixels_by_colors[3], pixels_by_colors[4]);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    repeat (WATCHDOG_CLOCKS) @(posedge clk);
+    error($sformatf("watchdog: test %s still running after %0d clocks", test_name, WATCHDOG_CLOCKS));
+    finish_run();
+  end
+
+  always @(posedge clk) begin
+    if (errors >= ERROR_LIMIT) finish_run();
+  end
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // STIMULUS
+  int           generator = GEN_OFF;
+  int           generator_depth = 4;
+  logic [15:0]  states_allowed = 16'hFFFF;
+  logic [15:0]  states_blocked = '0;
+  logic [25:0]  pool[$];
+  int           empty_percent = 2;
+  int           partial_percent = 40;
+  int           uncovered_percent = 10;
+  int           gap_percent = 30;
+  int           gap_max = 3;
+  int           repeat_percent = 40;
+  int           quadrant_fixed = -1;
+  logic [25:0]  last_tile[2];
+  logic [25:0]  tile_list[$];
+  int           tile_next[2];
+  int           tile_state;
+  logic [3:0]   tile_coverage = 4'hF;
+  int           new_tile_base;
+
+  function automatic logic [31:0] random_color();
+    int choice;
+    logic [31:0] color;
+    choice = random_range(0, 99);
+    if (choice < 20) begin
+      case (random_range(0, 7))
+        0: color = 32'h0000_0000;
+        1: color = 32'hFFFF_FFFF;
+        2: color = 32'h8080_8080;
+        3: color = 32'hFF00_0000;
+        4: color = 32'h00FF_FFFF;
+        5: color = 32'h7F40_2010;
+        6: color = 32'h8000_0000;
+        default: color = 32'h0101_0101;
+      endcase
+    end else if (choice < 80) begin
+      int alpha;
+      alpha = random_range(0, 255);
+      color[31:24] = 8'(alpha);
+      for (int c = 0; c < 3; c++) color[8*c +: 8] = 8'((random_range(0, 255) * (alpha + 1)) >> 8);
+    end else begin
+      color = random_word();
+    end
+    return color;
+  endfunction
+
+  function automatic logic [3:0] random_coverage();
+    if (random_percent(uncovered_percent)) return 4'h0;
+    if (random_percent(partial_percent)) return 4'(random_range(1, 14));
+    return 4'hF;
+  endfunction
+
+  function automatic int random_state_entry();
+    logic [15:0] open;
+    int entry;
+    open = states_allowed & ~states_blocked;
+    if (open == '0) return -1;
+    do entry = random_range(0, 15); while (!open[entry]);
+    return entry;
+  endfunction
+
+  function automatic quad_t random_quad(logic [25:0] tile, int quadrant, int entry, logic [3:0] coverage, bit random_cover);
+    logic [3:0][31:0] color;
+    logic [3:0][3:0] pixel_coverage;
+    logic [31:0] common;
+    bit same_color;
+    common = random_color();
+    same_color = random_percent(30);
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      color[pixel] = same_color ? common : random_color();
+      pixel_coverage[pixel] = random_cover ? random_coverage() : coverage;
+    end
+    if (random_cover && random_percent(empty_percent)) pixel_coverage = '0;
+    return make_quad(tile, quadrant, color, pixel_coverage, entry);
+  endfunction
+
+  function automatic int random_gap();
+    return random_percent(gap_percent) ? random_range(1, gap_max) : 0;
+  endfunction
+
+  function automatic logic [25:0] new_tile(int number);
+    return make_tile(number % SLICES, (number / SLICES) % 16, new_tile_base + number / (SLICES * 16));
+  endfunction
+
+  function automatic void push(int port, quad_t quad, int gap);
+    if (port == 0) u_sx0.push(quad, gap);
+    else u_sx1.push(quad, gap);
+  endfunction
+
+  function automatic int pending(int port);
+    return port == 0 ? u_sx0.pending() : u_sx1.pending();
+  endfunction
+
+  // A tile's four quads go back to back to one port, and the ports take alternate tiles.
+  function automatic void push_tile(int port, logic [25:0] tile);
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      push(port, random_quad(tile, quadrant, tile_state, tile_coverage, 1'b0), 0);
+    end
+  endfunction
+
+  function automatic void generate_quads(int port);
+    int entry;
+    logic [25:0] tile;
+    case (generator)
+      GEN_RANDOM: begin
+        entry = random_state_entry();
+        if (entry < 0 || pool.size() == 0) return;
+        if (random_percent(repeat_percent)) tile = last_tile[port];
+        else tile = pool[random_range(0, pool.size() - 1)];
+        last_tile[port] = tile;
+        push(port, random_quad(tile, quadrant_fixed >= 0 ? quadrant_fixed : random_range(0, 3), entry, 4'hF, 1'b1), random_gap());
+      end
+      GEN_TILES: begin
+        push_tile(port, tile_list[tile_next[port]]);
+        tile_next[port] = (tile_next[port] + 2) % tile_list.size();
+      end
+      GEN_NEW_TILES: begin
+        push_tile(port, new_tile(tile_next[port]));
+        tile_next[port] += 2;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Pairs aimed at one pixel, presented together or with one port held one clock.
+  function automatic void generate_pair();
+    logic [25:0] tile;
+    int quadrant;
+    int burst;
+    int held;
+    int entry;
+    if (!u_sx0.idle() || !u_sx1.idle() || pool.size() == 0) return;
+    tile = pool[random_range(0, pool.size() - 1)];
+    burst = random_range(0, 5);
+    for (int count = 0; count < burst; count++) begin
+      for (int port = 0; port < 2; port++) begin
+        entry = random_state_entry();
+        if (entry >= 0) push(port, random_quad(tile, random_range(0, 3), entry, 4'hF, 1'b1), 0);
+      end
+    end
+    quadrant = random_range(0, 3);
+    held = random_range(-1, 1);
+    for (int port = 0; port < 2; port++) begin
+      entry = random_state_entry();
+      if (entry >= 0) push(port, random_quad(tile, quadrant, entry, 4'hF, 1'b1), port == held ? 1 : 0);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (generator == GEN_PAIRS) begin
+      generate_pair();
+    end else if (generator != GEN_OFF) begin
+      for (int port = 0; port < 2; port++) begin
+        int guard;
+        guard = 0;
+        while (pending(port) < generator_depth && guard < 8) begin
+          generate_quads(port);
+          guard++;
+        end
+      end
+    end
+  end
+
+  task automatic wait_drivers_idle();
+    int waited;
+    waited = 0;
+    while (!(u_sx0.idle() && u_sx1.idle()) && waited < 50000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 50000) error("quads not taken within 50000 clocks");
+  endtask
+
+  task automatic stop_traffic();
+    generator = GEN_OFF;
+    wait_drivers_idle();
+  endtask
+
+  task automatic wait_fills_done();
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 100 && waited < 50000) begin
+      @(posedge clk);
+      waited++;
+      if (u_l2.open_fills() == 0 && !l2f_req_valid) quiet++;
+      else quiet = 0;
+    end
+    if (waited >= 50000) error("fills still open after 50000 clocks");
+  endtask
+
+  // REGISTER ACCESS
+  bit          access_active = 1'b0;
+  bit          access_write;
+  logic [11:0] access_address;
+  logic [31:0] access_data;
+  logic [31:0] read_data;
+  int          access_outcome;
+  int          stray_base = 0;
+  bit          state_unknown[STATES][2];
+  logic [31:0] state_candidate[STATES][2][2];
+
+  task automatic access(bit write, logic [11:0] address, logic [31:0] data, bit at_edge = 1'b0);
+    access_active = 1'b1;
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    u_reg.access(write, address, data, at_edge);
+    access_outcome = u_reg.last_outcome;
+    read_data = u_reg.last_rdata;
+    if (access_outcome == ACKED && write) ref_register_write(address, data);
+    access_active = 1'b0;
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    access(1'b1, address, data);
+    if (access_outcome != ACKED)
+      error($sformatf("write of %08h to %03h not acknowledged (outcome %0d)", data, address, access_outcome));
+  endtask
+
+  task automatic check_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    access(1'b0, address, '0);
+    if (access_outcome != ACKED) error($sformatf("read of %03h not acknowledged (outcome %0d)", address, access_outcome));
+    else if ((read_data & mask) !== (expected & mask))
+      error($sformatf("read of %03h gave %08h, expected %08h under mask %08h", address, read_data, expected, mask));
+  endtask
+
+  function automatic logic [11:0] state_address(int entry, int word);
+    return ADDR_STATE + 12'(8 * entry + 4 * word);
+  endfunction
+
+  task automatic check_state(int entry);
+    for (int word = 0; word < 2; word++) begin
+      check_register(state_address(entry, word), ref_register_read(state_address(entry, word)));
+    end
+  endtask
+
+  function automatic logic [31:0] dropped_expected();
+    longint count;
+    count = u_l2.stray_beats - stray_base;
+    return count > 65535 ? 32'd65535 : 32'(count);
+  endfunction
+
+  task automatic check_idle_registers();
+    check_register(ADDR_ID, ID_VALUE);
+    check_register(ADDR_STATUS, 32'h0000_000C);
+    check_register(ADDR_DROPPED, dropped_expected());
+    check_register(ADDR_COMMAND, 32'h0);
+  endtask
+
+  // Quads that use the entry wait until both words are written, since the ports close
+  // for the write and the order against quads already queued at the ports is not fixed.
+  task automatic write_state(int entry, logic [31:0] word0, logic [31:0] word1);
+    int waited;
+    states_blocked[entry] = 1'b1;
+    waited = 0;
+    while ((u_sx0.holds_state(entry) || u_sx1.holds_state(entry)) && waited < 50000) begin
+      @(posedge clk);
+      waited++;
+    end
+    write_register(state_address(entry, 0), word0);
+    write_register(state_address(entry, 1), word1);
+    states_blocked[entry] = 1'b0;
+  endtask
+
+  function automatic logic [31:0] state_word(int source_color, int destination_color, int source_alpha,
+                                             int destination_alpha, int color_equation, int alpha_equation);
+    return {3'd0, 4'hF, 4'(alpha_equation), 4'(color_equation), 4'(destination_alpha), 4'(source_alpha),
+            4'(destination_color), 4'(source_color), 1'b1};
+  endfunction
+
+  function automatic logic [31:0] random_state_word(int advanced_percent);
+    logic [31:0] word;
+    word = random_word();
+    word[0] = random_percent(85);
+    if (word[20] && !random_percent(advanced_percent * 2)) word[20] = 1'b0;
+    if (random_percent(60)) word[28:25] = 4'hF;
+    return word;
+  endfunction
+
+  task automatic write_random_states(int advanced_percent);
+    for (int entry = 0; entry < STATES; entry++) begin
+      write_state(entry, random_state_word(advanced_percent), random_word());
+    end
+  endtask
+
+  // A flush or invalidate stops the ports first, so that the model sees the command
+  // after every quad accepted before it and ahead of the beats that it causes.
+  task automatic command(logic [1:0] bits);
+    drivers_enable = 1'b0;
+    while (sx0_valid || sx1_valid) @(posedge clk);
+    ref_command(bits);
+    write_register(ADDR_COMMAND, {30'd0, bits});
+    drivers_enable = 1'b1;
+  endtask
+
+  // A word whose write was cut by a reset may hold either candidate.
+  task automatic resolve_states();
+    for (int entry = 0; entry < STATES; entry++) begin
+      for (int word = 0; word < 2; word++) begin
+        if (state_unknown[entry][word]) begin
+          access(1'b0, state_address(entry, word), '0);
+          if (access_outcome != ACKED) begin
+            error($sformatf("read of blend-state %0d word %0d not acknowledged", entry, word));
+          end else if (read_data !== state_candidate[entry][word][0] && read_data !== state_candidate[entry][word][1]) begin
+            error($sformatf("blend-state %0d word %0d reads %08h after a cut write, expected %08h or %08h", entry, word,
+                            read_data, state_candidate[entry][word][0], state_candidate[entry][word][1]));
+          end else begin
+            ref_register_write(state_address(entry, word), read_data);
+          end
+          state_unknown[entry][word] = 1'b0;
+          states_blocked[entry] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  function automatic void mark_unknown(logic [11:0] address, logic [31:0] first, logic [31:0] second);
+    int entry;
+    int word;
+    if (!is_state_address(address)) return;
+    entry = address[6:3];
+    word = address[2];
+    state_unknown[entry][word] = 1'b1;
+    state_candidate[entry][word][0] = word == 0 ? first & STATE0_BITS : first;
+    state_candidate[entry][word][1] = word == 0 ? second & STATE0_BITS : second;
+    states_blocked[entry] = 1'b1;
+  endfunction
+
+  // A table write cut by a register reset may still finish in the core until STATUS[1] clears.
+  task automatic wait_table_done();
+    int polls;
+    polls = 0;
+    do begin
+      access(1'b0, ADDR_STATUS, '0);
+      polls++;
+    end while (access_outcome == ACKED && read_data[1] && polls < 200);
+    if (access_outcome != ACKED || read_data[1]) error("STATUS[1] still set after a register reset");
+  endtask
+
+  // RESETS
+
+  // A table write still waiting for its acknowledge is applied after the reset. One
+  // already acknowledged at the pin may be cleared by the reset, so either value is allowed.
+  task automatic core_reset(int length = CORE_RESET_CLOCKS);
+    bit caught;
+    bit answered;
+    logic [11:0] address;
+    logic [31:0] data;
+    @(posedge clk);
+    caught = access_active && access_write && !rp_ack;
+    answered = access_active && access_write && rp_ack;
+    address = access_address;
+    data = access_data;
+    #(RESET_DELAY);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(RESET_DELAY);
+    rst_n = 1'b1;
+    ref_core_reset();
+    stray_base = int'(u_l2.stray_beats);
+    for (int entry = 0; entry < STATES; entry++) begin
+      for (int word = 0; word < 2; word++) begin
+        if (state_unknown[entry][word]) mark_unknown(state_address(entry, word), word == 0 ? STATE0_RESET : STATE1_RESET,
+                                                     state_candidate[entry][word][1]);
+      end
+    end
+    if (caught) ref_register_write(address, data);
+    if (answered) mark_unknown(address, is_state_address(address) && address[2] ? STATE1_RESET : STATE0_RESET, data);
+  endtask
+
+  task automatic register_reset();
+    @(posedge reg_clk);
+    #(RESET_DELAY);
+    reg_rst_n = 1'b0;
+    repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+    #(RESET_DELAY);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    ref_power_up();
+    stray_base = 0;
+    foreach (state_unknown[entry, word]) state_unknown[entry][word] = 1'b0;
+    fork
+      begin
+        repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+        #(RESET_DELAY);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        repeat (CORE_RESET_CLOCKS) @(posedge clk);
+        #(RESET_DELAY);
+        rst_n = 1'b1;
+      end
+    join
+    u_checker.armed = 1'b1;
+    u_l2.armed = 1'b1;
+  endtask
+
+  // END OF TEST
+  // Flush, then every evicted tile and the whole L2 store must match the model.
+  task automatic final_checks();
+    int compared;
+    stop_traffic();
+    resolve_states();
+    command(2'b01);
+    if (pending_evicts() != 0)
+      error($sformatf("%0d predicted evicts never arrived, first tile %07h", pending_evicts(), evict_tiles[0]));
+    compared = 0;
+    foreach (ref_memory[key]) begin
+      if (l2_pixel(key[29:4], key[3:0]) !== ref_memory[key])
+        error($sformatf("L2 tile %07h pixel %0d differs from the model", key[29:4], key[3:0]));
+      compared++;
+    end
+    foreach (l2_store[key]) begin
+      if (!ref_memory.exists(key) && l2_store[key] !== initial_pixel(key[29:4], key[3:0]))
+        error($sformatf("L2 tile %07h pixel %0d written but never dirty in the model", key[29:4], key[3:0]));
+    end
+    $display("compared %0d pixels", compared);
+    check_idle_registers();
+  endtask
+
+  task automatic check_all_states();
+    for (int entry = 0; entry < STATES; entry++) check_state(entry);
+  endtask
+
+  // L2 SETTINGS
+  task automatic l2_ideal();
+    u_l2.latency_min = 1;
+    u_l2.latency_max = 1;
+    u_l2.idle_percent = 0;
+    u_l2.interleave = 1'b0;
+    u_l2.request_credit_delay_max = 0;
+    u_l2.evict_credit_delay_min = 1;
+    u_l2.evict_credit_delay_max = 1;
+  endtask
+
+  task automatic l2_random(int latency_max, int idle_percent, int evict_delay_max);
+    u_l2.latency_min = 1;
+    u_l2.latency_max = latency_max;
+    u_l2.idle_percent = idle_percent;
+    u_l2.interleave = 1'b1;
+    u_l2.request_credit_delay_max = 16;
+    u_l2.evict_credit_delay_min = 1;
+    u_l2.evict_credit_delay_max = evict_delay_max;
+  endtask
+
+  // Tiles on a few lines of every slice, several tags each, so that quads miss and evict.
+  task automatic make_pool(int indexes, int tags, int tag_base);
+    pool.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < indexes; index++) begin
+        int line;
+        line = (index * 23 + slice * 5) % LINES;
+        for (int tag = 0; tag < tags; tag++) pool.push_back(make_tile(slice, line, tag_base + tag));
+      end
+    end
+    last_tile[0] = pool[0];
+    last_tile[1] = pool[pool.size() - 1];
+  endtask
+
+  // TEST: SUSTAINED WORKLOAD
+  // Port 0 takes the tiles of even slices and port 1 those of odd slices, four quads a
+  // tile back to back, so every slice gets one tile of 16 pixels every 16 clocks. The
+  // burst of four fits in the slice's seven quad credits, a pixel comes back only after
+  // 256 clocks, every line stays resident, and every pixel holds one color, which one
+  // lane blends in one clock.
+  localparam int WORKLOAD_LINES = 16;
+  localparam int WORKLOAD_SETTLE = 200;
+  localparam int WORKLOAD_WINDOW = 4000;
+
+  task automatic test_workload();
+    longint start_samples;
+    longint start_cycle;
+    longint start_requests;
+    real    start_ns;
+    real    rate;
+
+    l2_ideal();
+    write_state(1, state_word(1, 7, 1, 7, 0, 0), 32'h0);
+    check_state(1);
+    tile_list.delete();
+    for (int number = 0; number < SLICES * WORKLOAD_LINES; number++) begin
+      tile_list.push_back(make_tile(number % SLICES, number / SLICES, 3));
+    end
+
+    // Warm-up with blending off leaves one color in every pixel
+    tile_state = 0;
+    tile_coverage = 4'hF;
+    for (int number = 0; number < tile_list.size(); number++) push_tile(number % 2, tile_list[number]);
+    wait_drivers_idle();
+    wait_fills_done();
+
+    // Measured window
+    tile_state = 1;
+    tile_coverage = 4'hF;
+    tile_next[0] = 0;
+    tile_next[1] = 1;
+    generator_depth = 16;
+    generator = GEN_TILES;
+    clocks(WORKLOAD_SETTLE);
+    start_samples = u_checker.samples_accepted;
+    start_cycle = cycle;
+    start_requests = u_l2.requests;
+    start_ns = $realtime;
+    clocks(WORKLOAD_WINDOW);
+    rate = real'(u_checker.samples_accepted - start_samples) / real'(cycle - start_cycle);
+    $display("FIGURE samples_per_clock %.3f", rate);
+    $display("FIGURE window_start_ns %.1f", start_ns);
+    $display("FIGURE window_end_ns %.1f", $realtime);
+    if (u_l2.requests != start_requests) $display("note: %0d fills inside the window", u_l2.requests - start_requests);
+
+    // Idle with the clock running
+    stop_traffic();
+    clocks(300);
+    $display("FIGURE idle_start_ns %.1f", $realtime);
+    clocks(500);
+    $display("FIGURE idle_end_ns %.1f", $realtime);
+    final_checks();
+  endtask
+
+  // TEST: NEW TILES
+  // Every tile is touched once, so the fill channel bounds the rate near 64 samples in nine clocks.
+  task automatic test_newtiles();
+    longint start_samples;
+    longint start_cycle;
+    l2_ideal();
+    new_tile_base = 200;
+    tile_state = 0;
+    tile_coverage = 4'hF;
+    tile_next[0] = 0;
+    tile_next[1] = 1;
+    generator_depth = 8;
+    generator = GEN_NEW_TILES;
+    clocks(400);
+    start_samples = u_checker.samples_accepted;
+    start_cycle = cycle;
+    clocks(3000);
+    $display("FIGURE new_tile_samples_per_clock %.3f",
+             real'(u_checker.samples_accepted - start_samples) / real'(cycle - start_cycle));
+    final_checks();
+  endtask
+
+  // TEST: BLEND MODES
+  // Each batch rewrites all 16 entries. Every factor field takes each of its 16 codes once a
+  // batch, the color equation walks all 16 codes, and the alpha equation also takes 8 to 15.
+  task automatic test_modes();
+    l2_random(20, 10, 10);
+    empty_percent = 0;
+    uncovered_percent = 15;
+    partial_percent = 60;
+    repeat_percent = 50;
+    for (int batch = 0; batch < 4; batch++) begin
+      stop_traffic();
+      for (int entry = 0; entry < STATES; entry++) begin
+        logic [31:0] word0;
+        word0[0] = !(entry == 15 && batch % 2 == 0) && !(entry == 7 && batch == 3);
+        word0[4:1] = 4'(entry + 5 * batch);
+        word0[8:5] = 4'(3 * entry + batch + 7);
+        word0[12:9] = 4'(5 * entry + 3 * batch + 1);
+        word0[16:13] = 4'(7 * entry + batch + 11);
+        case (batch)
+          0: word0[20:17] = 4'(entry);
+          1: word0[20:17] = 4'(entry + 8);
+          2: word0[20:17] = 4'(entry % 8);
+          default: word0[20:17] = 4'(random_range(0, 15));
+        endcase
+        word0[24:21] = 4'(3 * entry + batch);
+        word0[28:25] = batch == 0 ? 4'hF : 4'(random_word());
+        word0[31:29] = 3'(random_word());
+        write_state(entry, word0, random_word());
+      end
+      if (batch == 0) check_all_states();
+      else check_state(random_range(0, 15));
+      make_pool(2, 1, 10 + batch);
+      generator = GEN_RANDOM;
+      clocks(1200);
+    end
+    for (int colors = 1; colors <= 4; colors++) begin
+      if (pixels_by_colors[colors] == 0) error($sformatf("no pixel read %0d colors", colors));
+    end
+    final_checks();
+  endtask
+
+  // TEST: RANDOM TRAFFIC
+  task automatic test_random();
+    bit long_latency;
+    long_latency = seed % 2 == 0;
+    l2_random(40, long_latency ? 20 : 5, long_latency ? 40 : 12);
+    if (long_latency) u_l2.latency_min = 20;
+    write_random_states(30);
+
+    // Full-rate tile traffic in which some tiles miss, so that fill beats meet a busy pipeline
+    tile_list.delete();
+    for (int number = 0; number < SLICES * 17; number++) begin
+      if (number % 17 == 16) tile_list.push_back(make_tile(number % SLICES, random_range(0, 15), 31));
+      else tile_list.push_back(make_tile(number % SLICES, (number / 17) * 2 + number % 2, 30));
+    end
+    tile_state = random_range(0, 15);
+    tile_coverage = 4'hF;
+    tile_next[0] = 0;
+    tile_next[1] = 1;
+    generator_depth = 8;
+    generator = GEN_TILES;
+    clocks(2500);
+    stop_traffic();
+    generator_depth = 4;
+
+    // Random quads with table writes and commands between them
+    make_pool(4, 3, 40);
+    empty_percent = 3;
+    generator = GEN_RANDOM;
+    for (int step = 0; step < 8; step++) begin
+      clocks(random_range(600, 1400));
+      case (step % 4)
+        1: command(2'(random_range(1, 3)));
+        3: check_register(ADDR_STATUS, 32'h0000_000C, 32'h0000_000E);
+        default: write_state(random_range(0, 15), random_state_word(30), random_word());
+      endcase
+      if (step == 4) make_pool(3, 4, 60);
+    end
+    final_checks();
+  endtask
+
+  // TEST: SAME-PIXEL HAZARDS
+  // Entries whose results depend on order: replace, source-over, reverse subtract and two
+  // advanced equations. A second tile on the same line evicts the hazard tile now and then.
+  task automatic test_hazards();
+    logic [25:0] hot;
+    logic [25:0] other;
+    logic [25:0] resident[6];
+    logic [3:0][31:0] colors;
+    int slice;
+    l2_random(12, 0, 8);
+    write_state(0, STATE0_RESET, 32'h0);
+    write_state(1, state_word(1, 7, 1, 7, 0, 0), 32'h0);
+    write_state(2, state_word(10, 1, 1, 1, 2, 2), 32'h4080_C020);
+    write_state(3, state_word(0, 0, 0, 0, 14, 0), 32'h0);
+    write_state(4, state_word(0, 0, 0, 0, 10, 0), 32'h0);
+    states_allowed = 16'h001F;
+    for (int round = 0; round < 6; round++) begin
+      slice = random_range(0, SLICES - 1);
+      hot = make_tile(slice, random_range(0, LINES - 1), 70 + round);
+      other = make_tile(slice, tile_index(hot), 90 + round);
+      pool.delete();
+      for (int count = 0; count < 24; count++) pool.push_back(hot);
+      pool.push_back(other);
+      pool.push_back(make_tile(slice, (tile_index(hot) + 1) % LINES, 70 + round));
+      last_tile[0] = hot;
+      last_tile[1] = hot;
+      repeat_percent = 0;
+      gap_percent = round % 2 == 0 ? 0 : 30;
+      gap_max = 2;
+      partial_percent = 50;
+      uncovered_percent = 10;
+      empty_percent = 0;
+      quadrant_fixed = round % 3 == 0 ? random_range(0, 3) : -1;
+      generator_depth = 4;
+      generator = round % 2 == 0 ? GEN_RANDOM : GEN_PAIRS;
+      clocks(700);
+      stop_traffic();
+    end
+    quadrant_fixed = -1;
+
+    // Both ports in the same clock on one pixel, with an order-dependent blend
+    for (int pair = 0; pair < 160; pair++) begin
+      int quadrant;
+      quadrant = random_range(0, 3);
+      push(0, random_quad(hot, quadrant, random_range(1, 4), 4'hF, 1'b0), 0);
+      push(1, random_quad(hot, quadrant, random_range(1, 4), 4'hF, 1'b0), 0);
+      if (pair % 40 == 39) push(1, random_quad(other, 0, 0, 4'hF, 1'b0), 0);
+      wait_drivers_idle();
+      clocks(random_range(0, 12));
+    end
+
+    // One port alone, back to back on one quad
+    for (int count = 0; count < 64; count++) begin
+      push(0, random_quad(hot, 2, count % 5, 4'hF, 1'b0), 0);
+    end
+    wait_drivers_idle();
+
+    // Six one-pixel quads write bank 0 of resident tiles while the fill of a new tile
+    // arrives, its first beat swept across those writes by the L2 latency.
+    l2_ideal();
+    slice = random_range(0, SLICES - 1);
+    for (int count = 0; count < 6; count++) begin
+      resident[count] = make_tile(slice, count, 150);
+      push(0, random_quad(resident[count], 0, 1, 4'hF, 1'b0), 0);
+    end
+    wait_drivers_idle();
+    wait_fills_done();
+    for (int delay = 1; delay <= 48; delay++) begin
+      int miss_at;
+      u_l2.latency_min = (delay + 1) / 2;
+      u_l2.latency_max = (delay + 1) / 2;
+      miss_at = delay % 2 == 0 ? 6 : 3;
+      for (int count = 0; count <= 6; count++) begin
+        for (int pixel = 0; pixel < 4; pixel++) colors[pixel] = random_color();
+        if (count == miss_at) push(0, make_quad(make_tile(slice, 8 + delay, 151), 0, colors, 16'hFFFF, 1), 0);
+        else push(0, make_quad(resident[count - int'(count > miss_at)], 0, colors, 16'h000F, 1 + count % 4), 0);
+      end
+      wait_drivers_idle();
+      wait_fills_done();
+    end
+    states_allowed = 16'hFFFF;
+    final_checks();
+  endtask
+
+  // TEST: CREDIT STARVATION
+  task automatic test_starve();
+    l2_random(40, 10, 30);
+    write_random_states(20);
+    make_pool(2, 4, 120);
+    generator = GEN_RANDOM;
+    for (int step = 0; step < 12; step++) begin
+      u_l2.hold_request_credits = step % 3 != 2;
+      u_l2.hold_evict_credits = step % 4 != 3;
+      clocks(random_range(300, 700));
+    end
+    u_l2.hold_request_credits = 1'b0;
+    u_l2.hold_evict_credits = 1'b0;
+    final_checks();
+  endtask
+
+  // TEST: TABLE WRITES AND COMMANDS
+  // Quads for the entry go to column 3 just before its write, so that they are still on
+  // the spine when the drain starts and must blend with the old value.
+  task automatic test_state();
+    int entry;
+    l2_random(30, 10, 20);
+    u_reg.skew_inputs = 1'b1;
+    write_random_states(25);
+    make_pool(3, 3, 140);
+    generator = GEN_RANDOM;
+    for (int step = 0; step < 16; step++) begin
+      clocks(random_range(200, 500));
+      case (step % 4)
+        0, 2: begin
+          entry = random_range(0, 15);
+          for (int count = 0; count < 4; count++) begin
+            push(count % 2, random_quad(make_tile(3 + 4 * (count % 2), random_range(0, 3), 140), random_range(0, 3),
+                                        entry, 4'hF, 1'b1), 0);
+          end
+          write_state(entry, random_state_word(30), random_word());
+        end
+        1: command(2'(random_range(1, 3)));
+        default: check_register(ADDR_STATUS, 32'h0000_000C, 32'h0000_000E);
+      endcase
+    end
+    check_all_states();
+    final_checks();
+  endtask
+
+  // TEST: RESETS
+  task automatic start_access(bit write, logic [11:0] address, logic [31:0] data);
+    fork
+      access(write, address, data);
+    join_none
+    while (!rp_req) @(posedge clk);
+  endtask
+
+  task automatic wait_access_done();
+    int waited;
+    waited = 0;
+    while (access_active && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000) error("register access never finished");
+  endtask
+
+  task automatic test_resets();
+    int rounds_outstanding;
+    int entry;
+    logic [31:0] word;
+    int length;
+    logic [25:0] hot;
+    int beats_seen;
+    int waited;
+
+    // Core reset alone, with fills and evict credits outstanding and a late L2
+    write_random_states(20);
+    make_pool(2, 4, 160);
+    for (int round = 0; round < 3; round++) begin
+      l2_random(40, 20, 40);
+      u_l2.latency_min = 25;
+      u_l2.evict_credit_delay_min = 20;
+      generator = GEN_RANDOM;
+      clocks(600);
+      u_l2.hold_evict_credits = 1'b1;
+      waited = 0;
+      while (!(u_l2.open_fills() > 0 && u_l2.evict_credits_owed > 0) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_l2.open_fills() > 0 && u_l2.evict_credits_owed > 0) rounds_outstanding++;
+      else $display("note: reset round %0d has %0d fills open and %0d evict credits owed", round,
+                    u_l2.open_fills(), u_l2.evict_credits_owed);
+      core_reset();
+      u_l2.hold_evict_credits = 1'b0;
+      check_register(ADDR_DROPPED, 32'h0);
+      clocks(400);
+      stop_traffic();
+      for (int count = 0; count < 4; count++) write_state(random_range(0, 15), random_state_word(20), random_word());
+    end
+    if (rounds_outstanding == 0) error("no core reset found fills open and evict credits owed");
+
+    // A core reset in mid-fill, then the same tile again
+    for (int round = 0; round < 3; round++) begin
+      l2_random(12, 70, 6);
+      u_l2.latency_min = 8;
+      wait_fills_done();
+      hot = make_tile(random_range(0, SLICES - 1), random_range(0, LINES - 1), 60 + round);
+      push(0, random_quad(hot, 0, 0, 4'hF, 1'b0), 0);
+      beats_seen = 0;
+      waited = 0;
+      while (beats_seen < 3 + round && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+        if (l2f_rsp_valid && l2f_rsp_id == {3'(tile_slice(hot)), 6'(tile_index(hot))}) beats_seen++;
+      end
+      if (waited >= 2000) error("fill of the reset tile never started");
+      core_reset();
+      l2_random(12, 0, 6);
+      for (int count = 0; count < 6; count++) push(count % 2, random_quad(hot, count % 4, count % 5, 4'hF, 1'b1), 0);
+      wait_drivers_idle();
+      clocks(200);
+      check_register(ADDR_DROPPED, 32'h0);
+    end
+    l2_random(40, 10, 20);
+    generator = GEN_RANDOM;
+
+    // Register reset alone during a table write and during a read
+    for (int round = 0; round < 4; round++) begin
+      entry = random_range(0, 15);
+      states_blocked[entry] = 1'b1;
+      while (u_sx0.holds_state(entry) || u_sx1.holds_state(entry)) @(posedge clk);
+      word = random_word();
+      mark_unknown(state_address(entry, round % 2), ref_register_read(state_address(entry, round % 2)), word);
+      start_access(1'b1, state_address(entry, round % 2), word);
+      repeat (round) @(posedge reg_clk);
+      register_reset();
+      if (access_active) error("access still open at the end of a register reset");
+      access(1'b0, ADDR_ID, '0, 1'b1);
+      if (access_outcome != ACKED || read_data !== ID_VALUE) error("read in the first cycle after a register reset failed");
+      wait_table_done();
+      resolve_states();
+      start_access(1'b0, ADDR_STATUS, '0);
+      register_reset();
+      access(1'b0, ADDR_ID, '0, 1'b1);
+      if (access_outcome != ACKED || read_data !== ID_VALUE) error("read in the first cycle after a register reset failed");
+    end
+
+    // Both resets together, in mid-traffic and mid-access
+    for (int round = 0; round < 2; round++) begin
+      entry = random_range(0, 15);
+      states_blocked[entry] = 1'b1;
+      while (u_sx0.holds_state(entry) || u_sx1.holds_state(entry)) @(posedge clk);
+      word = random_word();
+      mark_unknown(state_address(entry, 0), STATE0_RESET, word);
+      start_access(1'b1, state_address(entry, 0), word);
+      fork
+        register_reset();
+        core_reset();
+      join
+      if (access_active) error("access still open at the end of a register reset");
+      access(1'b0, ADDR_ID, '0, 1'b1);
+      if (access_outcome != ACKED || read_data !== ID_VALUE) error("read after both resets failed");
+      wait_table_done();
+      resolve_states();
+      clocks(300);
+    end
+    stop_traffic();
+    final_checks();
+
+    // Core reset starting in every clock of a read, then of a table write
+    for (int kind = 0; kind < 2; kind++) begin
+      length = 0;
+      for (int offset = 0; offset < 200; offset++) begin
+        word = random_word();
+        push(0, random_quad(pool[0], offset % 4, 0, 4'hF, 1'b0), 0);
+        if (kind == 0) start_access(1'b0, ADDR_ID, '0);
+        else start_access(1'b1, state_address(5, 0), word);
+        repeat (offset) @(posedge clk);
+        if (rp_ack || !access_active) break;
+        core_reset();
+        wait_access_done();
+        if (access_outcome != ACKED) error($sformatf("access cut by a core reset %0d clocks in was not acknowledged", offset));
+        else if (kind == 0 && read_data !== ID_VALUE)
+          error($sformatf("read cut by a core reset %0d clocks in gave %08h", offset, read_data));
+        if (kind == 1) begin
+          resolve_states();
+          check_register(state_address(5, 0), ref_register_read(state_address(5, 0)));
+          if (read_data !== ref_register_read(state_address(5, 0)))
+            $display("table write cut by a core reset %0d clocks after the request", offset);
+        end
+        length++;
+      end
+      wait_access_done();
+      if (length < 8) error($sformatf("reset sweep covered only %0d clocks of the access", length));
+      $display("reset sweep %0d: %0d start clocks", kind, length);
+    end
+    final_checks();
+  endtask
+
+  // TEST: CORNER CASES
+  // A flush or invalidate on an idle block with no dirty line has the plan's bound.
+  localparam real COMMAND_BOUND_REG_CYCLES = 6.0;
+  localparam int COMMAND_BOUND_CLOCKS = 200;
+
+  task automatic test_corners();
+    int slice;
+    bit clean;
+
+    // Misses on all 64 lines of one slice right after power-up, then evicts of all of them
+    l2_random(10, 0, 6);
+    slice = random_range(0, SLICES - 1);
+    for (int tag = 1; tag <= 3; tag++) begin
+      for (int line = 0; line < LINES; line++) begin
+        push(line % 2, random_quad(make_tile(slice, line, tag % 2 + 1), random_range(0, 3), 0, 4'hF, 1'b0), 0);
+      end
+    end
+    wait_drivers_idle();
+
+    // An empty quad, then at once a full quad to another tile on the same line
+    write_random_states(10);
+    for (int round = 0; round < 16; round++) begin
+      logic [25:0] first;
+      logic [25:0] second;
+      int line;
+      slice = random_range(0, SLICES - 1);
+      line = random_range(0, LINES - 1);
+      first = make_tile(slice, line, 20 + round);
+      second = make_tile(slice, line, 40 + round);
+      push(0, random_quad(first, random_range(0, 3), 1, 4'h0, 1'b0), 0);
+      push(round % 2, random_quad(second, random_range(0, 3), 2, 4'hF, 1'b0), 0);
+      push(round % 2, random_quad(first, random_range(0, 3), 3, 4'hF, 1'b0), 0);
+      push(round % 2, random_quad(second, random_range(0, 3), 4, 4'h5, 1'b0), 0);
+      wait_drivers_idle();
+    end
+
+    // Commands after idle gaps from none to past the gate closing, then quads at once
+    make_pool(3, 2, 180);
+    for (int gap = 0; gap < 48; gap += 2) begin
+      push(gap % 2, random_quad(pool[random_range(0, pool.size() - 1)], random_range(0, 3), random_range(0, 15), 4'hF, 1'b1), 0);
+      wait_drivers_idle();
+      if ((gap / 12) % 2 == 1) command(2'b01);
+      clocks(gap);
+      clean = dirty_lines() == 0;
+      case ((gap / 2) % 6)
+        0: write_state(random_range(0, 15), random_state_word(30), random_word());
+        1: command(2'b01);
+        2: command(2'b10);
+        3: command(2'b11);
+        4: write_register(ADDR_COMMAND, 32'h0);
+        default: check_register(ADDR_DROPPED, dropped_expected());
+      endcase
+      if (clean && (gap / 2) % 6 inside {1, 2, 3, 4} &&
+          u_reg.last_wait_ns > COMMAND_BOUND_CLOCKS * clk_period + COMMAND_BOUND_REG_CYCLES * reg_period)
+        error($sformatf("access after %0d idle clocks took %.1f ns on a clean block", gap, u_reg.last_wait_ns));
+      push(0, random_quad(pool[random_range(0, pool.size() - 1)], random_range(0, 3), random_range(0, 15), 4'hF, 1'b1), 0);
+      push(1, random_quad(pool[random_range(0, pool.size() - 1)], random_range(0, 3), random_range(0, 15), 4'hF, 1'b1), 0);
+      wait_drivers_idle();
+      clocks(24);
+    end
+
+    // Unmapped addresses, ignored address bits and a zero command in mid-traffic
+    generator = GEN_RANDOM;
+    for (int step = 0; step < 3; step++) begin
+      clocks(200);
+      write_register(ADDR_COMMAND, 32'h0);
+      write_register(12'h010, random_word());
+      write_register(12'hFFC, random_word());
+      check_register(12'h010, 32'h0);
+      check_register(12'h180, 32'h0);
+      check_register(12'hFFC, 32'h0);
+      check_register(12'h003, ID_VALUE);
+      write_state(step, random_state_word(30), random_word());
+      states_blocked[step] = 1'b1;
+      while (u_sx0.holds_state(step) || u_sx1.holds_state(step)) @(posedge clk);
+      write_register(state_address(step, 1) | 12'h3, random_word());
+      states_blocked[step] = 1'b0;
+      check_state(step);
+    end
+    stop_traffic();
+
+    // Fill beats for no open fill are dropped and counted
+    command(2'b01);
+    u_l2.send_stray(9'h1C5, 5);
+    u_l2.send_stray(9'h003, 2);
+    clocks(100);
+    check_register(ADDR_DROPPED, dropped_expected());
+    check_all_states();
+    final_checks();
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_seed(seed);
+    $display("test %s, seed %0d", test_name, seed);
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "modes":    test_modes();
+      "random":   test_random();
+      "newtiles": test_newtiles();
+      "hazards":  test_hazards();
+      "starve":   test_starve();
+      "state":    test_state();
+      "resets":   test_resets();
+      "corners":  test_corners();
+      default:    error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
