@@ -67,3 +67,11 @@ equiv-$(1): $(BUILD)/$(1)/equiv/equivalent
 endef
 
 $(eval $(call equiv_rules,rop_slice,'clk',$(addprefix $(KIT_LIB_DIR)/,$(addsuffix .lib,$(SLICE_MACROS)))))
+
+# PRESENCE
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
