@@ -27,11 +27,35 @@ $(CELLS_DIR)/approved.txt $(CELLS_DIR)/synth_dont_use.txt &: scripts/cell_list.t
 
 # FUNCTION
 
-.PHONY: bench
-bench:
-	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; \
-	done
+# The slice is tested where it stands in the top's bench, so both levels run
+# the same bench, each with its own draw of mutants.
+BENCH_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CORES ?= 12
+
+.PHONY: bench bench-rop_slice bench-rop_top
+bench: bench-rop_slice bench-rop_top
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.bench
+
+# EARLY SIGN-OFF
+
+.PHONY: early-rop_slice early-rop_top
+early-rop_slice: $(BUILD)/rop_slice/place.odb
+	$(SIGNOFF) run signoff/rop_slice.toml --early $(BUILD)/rop_slice/place.def --out $(BUILD)/signoff/rop_slice.early
+
+early-rop_top: $(BUILD)/rop_top/synth/rop_top.v
+	$(SIGNOFF) run signoff/rop_top.toml --early $(BUILD)/rop_top/synth/rop_top.v --out $(BUILD)/signoff/rop_top.early
+
+# CI
+
+CI_TARGETS := bench-rop_slice bench-rop_top place-rop_slice check-floorplan-rop_slice \
+	early-rop_slice synth-rop_top early-rop_top
+
+.PHONY: ci-targets ci
+ci-targets:
+	@echo $(CI_TARGETS)
+
+ci: $(CI_TARGETS)
 
 .PHONY: all
 all: place-rop_slice synth-rop_top
