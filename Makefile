@@ -34,7 +34,7 @@ SIGNOFF_CORES ?= 12
 
 .PHONY: bench bench-rop_slice bench-rop_top
 bench: bench-rop_slice bench-rop_top
-bench-%:
+bench-rop_slice bench-rop_top: bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.bench
 
 # EARLY SIGN-OFF
