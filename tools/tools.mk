@@ -68,6 +68,38 @@ endef
 
 $(eval $(call equiv_rules,rop_slice,'clk',$(addprefix $(KIT_LIB_DIR)/,$(addsuffix .lib,$(SLICE_MACROS)))))
 
+# EQUIVALENCE AFTER PLACEMENT
+
+# The placed netlist has scan flops and stitched chains. The check holds scan
+# enable and test mode at 0, and takes the scan outputs off both sides, since
+# the RTL ties them low. Repair may use any threshold voltage, so every
+# flavour's views are read.
+place_liberty = $(foreach vt,RVT LVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA,$(lastword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))))
+
+define equiv_place_rules
+$(BUILD)/$(1)/equiv_place/equivalent: $(BUILD)/$(1)/place.odb tools/equiv_place_job.yaml.in
+	@mkdir -p $$(@D)
+	@echo "equivalence of the placed $(1) in $$(@D)"
+	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(call place_liberty) $(3)) --threads $(EQUIV_THREADS) \
+		--remove-port scan_out -o $$(@D)/$(1).ref.v --findings $$(@D)/findings.txt $(call design_sources,$(1)) \
+		> $$(@D)/ref.log 2>&1 || { tail -20 $$(@D)/ref.log; exit 1; }
+	@python3 tools/strip_port.py $(BUILD)/$(1)/place.v scan_out $$(@D)/$(1).place.v
+	@sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(2)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+		-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+		-e "s|@LIBERTY@|$$(foreach lib,$(call place_liberty) $(3),'$$(lib)',)|" -e "s|,\]|]|" \
+		-e "s|@GOLDEN_X@|$$$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $$(@D)/findings.txt && echo dont_care || echo free)|" \
+		tools/equiv_place_job.yaml.in > $$(@D)/job.yaml
+	@rm -f $$@
+	@cd $$(realpath $(BUILD)/$(1)) && $(EQUIV) --config equiv_place/job.yaml > equiv_place/eqcheck.out 2>&1; \
+		status=$$$$?; grep -h "Verdict" equiv_place/eqcheck.out; exit $$$$status
+	@touch $$@
+
+.PHONY: equiv-place-$(1)
+equiv-place-$(1): $(BUILD)/$(1)/equiv_place/equivalent
+endef
+
+$(eval $(call equiv_place_rules,rop_slice,'clk',$(addprefix $(KIT_LIB_DIR)/,$(addsuffix .lib,$(SLICE_MACROS)))))
+
 # PRESENCE
 
 .PHONY: tools-check
