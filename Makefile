@@ -48,7 +48,7 @@ early-rop_top: $(BUILD)/rop_top/synth/rop_top.v
 
 # CI
 
-CI_TARGETS := bench-rop_slice bench-rop_top place-rop_slice check-floorplan-rop_slice \
+CI_TARGETS := bench-rop_slice bench-rop_top place-rop_slice check-floorplan-rop_slice equiv-place-rop_slice \
 	early-rop_slice synth-rop_top early-rop_top
 
 .PHONY: ci-targets ci
