@@ -37,6 +37,21 @@ bench: bench-rop_slice bench-rop_top
 bench-rop_slice bench-rop_top: bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.bench
 
+# PLACED DESIGN GUARDS
+
+# The placed level must have no constraint that matches nothing, no
+# unconstrained endpoint, no illegal macro and no unconnected supply pin.
+PLACED_LOG_FAULTS := STA-0366|STA-0367|STA-0368|STA-0369|unconstrained endpoints|^MISS
+
+.PHONY: check-placed-rop_slice
+check-placed-rop_slice: $(BUILD)/rop_slice/place.odb
+	@mkdir -p $(BUILD)/rop_slice/logs
+	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(BUILD)/rop_slice CELL_LIST=$(CELL_LIST) SDC_FILE=$(or $(CHECK_SDC),$(SDC_rop_slice)) \
+		$(PNR) -threads $(FLOW_THREADS) -exit scripts/check_placed.tcl > $(BUILD)/rop_slice/logs/check_placed.log 2>&1 \
+		|| { tail -20 $(BUILD)/rop_slice/logs/check_placed.log; exit 1; }
+	@! grep -E "$(PLACED_LOG_FAULTS)" $(BUILD)/rop_slice/logs/check_placed.log
+	@grep "placed design:" $(BUILD)/rop_slice/logs/check_placed.log
+
 # EARLY SIGN-OFF
 
 .PHONY: early-rop_slice early-rop_top
@@ -48,7 +63,7 @@ early-rop_top: $(BUILD)/rop_top/synth/rop_top.v
 
 # CI
 
-CI_TARGETS := bench-rop_slice bench-rop_top place-rop_slice check-floorplan-rop_slice equiv-place-rop_slice \
+CI_TARGETS := bench-rop_slice bench-rop_top place-rop_slice check-floorplan-rop_slice check-placed-rop_slice equiv-place-rop_slice \
 	early-rop_slice synth-rop_top early-rop_top
 
 .PHONY: ci-targets ci
