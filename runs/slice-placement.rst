@@ -37,7 +37,7 @@ bank pairs*).
      - setup WNS at placement (ps)
      - band nets
      - overflow
-   * - 9840709, two lanes, 4:1 read mux in the centre
+   * - 9840709, 4:1 read mux in the centre
      - +37
      - 559, 672
      - 0
