@@ -100,6 +100,18 @@ endef
 
 $(eval $(call equiv_place_rules,rop_slice,'clk',$(addprefix $(KIT_LIB_DIR)/,$(addsuffix .lib,$(SLICE_MACROS)))))
 
+# SIMULATOR COMMAND LINE
+
+# Netlists and RTL alike run in four states, from X, with cell timing off.
+# Every file runs at 1 ps, since the cell models' 10 ps would otherwise set the
+# step and stretch the bench's 1.111 ns clock to 1.12 ns. Activity is written
+# for one scope from a start time in ps, and a run can be stopped at a time in
+# ps with a status file that tells how it ended.
+CHECK_THREADS ?= 4
+SIM_RUN ?= $(SIM) sim -nospecify --timescale-override 1ns/1ps --threads $(CHECK_THREADS) --top
+sim_activity ?= --activity $(1) --activity-scope $(2) --activity-from $(3)
+sim_stop ?= -timeout $(1) --status $(2) --status-ended
+
 # PRESENCE
 
 .PHONY: tools-check
