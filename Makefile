@@ -24,6 +24,7 @@ $(CELLS_DIR)/approved.txt $(CELLS_DIR)/synth_dont_use.txt &: scripts/cell_list.t
 	tclsh scripts/cell_list.tcl $(CELLS_DIR)
 -include mk/flow.mk
 -include mk/model.mk
+-include mk/checks.mk
 
 # FUNCTION
 
