@@ -6,11 +6,18 @@ the plan in hand. Each finding was shown by working a concrete case through
 the plan, across ordinary operation, limits and mode changes, and budgets.
 Every finding below was fixed in the plan, and no requirement was eased. R1 to
 R13 came from the first reading, and R14 to R17 from a second reading of the
-fixed plan.
+fixed plan. The fixes are given as built.
 
-Runs written as ``+test=name`` belong to the top-level bench. The channel and
-pipeline models are the Murphi models described in *Protocol models*. Anything
-marked "to be written" or "to be run" does not exist yet.
+Runs written as ``+test=name`` belong to the top-level bench, and all ten of
+its runs pass on the committed RTL. The channel and pipeline models are the
+Murphi models of *Protocol models*, and both finish without an error. Layout
+runs are named as in the run table in runs/. A check marked "not yet run" has
+no result.
+
+The changes made since the second reading have not been reviewed yet: the
+RAM port registers that make the trip from Q0 to the bank write 12 clocks,
+the P2 word registered per bank pair, and the fill buffer that holds a whole
+tile.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +37,9 @@ marked "to be written" or "to be run" does not exist yet.
      - P7 owns every write port. Fill beats wait in a fill buffer and are
        written when P7 does not write their banks, and evict reads take
        issue's read slots.
-     - pipeline model, to be written. ``+test=random`` with L2 latency up to
-       40 clocks. Wrapper assertions on the banks and the mask RAM.
+     - ``+test=random`` (seeds 21 and 22, L2 latency up to 40 clocks).
+       ``+test=hazards``. Wrapper assertions on the banks and the mask RAM in
+       every run. Pipeline model (``pipeline_ports``).
    * - R2
      - At power-up no wake arrives, so the slice entry gate stays shut through
        reset and the gated flops keep unknown values. The tag RAM is never
@@ -41,9 +49,10 @@ marked "to be written" or "to be run" does not exist yet.
      - The entry gate is forced open while the slice reset is asserted, and
        inferred gates open under reset. Each slice writes its 64 tags invalid
        before it returns quad credits. The reset length counts the gate.
-     - Four-state reset check. ``+test=corners`` (a miss on every line right
-       after power-up). ``+test=resets`` (a reset in mid-fill, then a hit on
-       that tile).
+     - Four-state reset check, passes on the RTL of both levels, not yet run
+       on a netlist. ``+test=corners`` (a miss on every line right after
+       power-up). ``+test=resets`` (a reset in mid-fill, then that tile
+       again).
    * - R3
      - A core reset alone in the middle of a register access. Whether the
        acknowledge is seen depends on the phase of the two clocks, the access
@@ -52,31 +61,35 @@ marked "to be written" or "to be run" does not exist yet.
      - high
      - The ``clk`` side of the handshake is reset by ``reg_rst_n``
        synchronized into ``clk``, not by ``rst_n``. An access caught by a
-       core reset waits and is carried out once after it.
+       core reset waits and is carried out once after it, and a table write
+       whose acknowledge is still crossing back is written again.
      - ``+test=resets`` (a core reset starting in every ``clk`` cycle of a
-       read and of a table write). Crossing check at sign-off.
+       read and of a table write). Crossing check at sign-off, not yet run.
    * - R4
      - A core reset alone while evict credits and a fill response are
        outstanding. Credits that come back late overflow the counter or stall
        the channel, and late fill beats land in a line that now waits for
        another tile.
      - high
-     - ``l2f_link_up`` and ``l2e_link_up`` fall early in a core reset and
-       rise only after the east end leaves it. The L2 drops its pending
-       responses and owed credits while they are low, both sides restart at
-       the reset counts, and beats for no open fill are dropped and counted.
-     - ``+test=resets`` (core reset with credits and a response outstanding,
+     - ``l2f_link_up`` and ``l2e_link_up`` fall by the third edge of a core
+       reset and rise only after the east end leaves it. The L2 drops its
+       pending responses and owed credits while they are low, both sides
+       restart at the reset counts, and beats for no open fill are dropped and
+       counted.
+     - ``+test=resets`` (core reset with fills open and evict credits owed,
        late L2), with the L2 model checking credit bounds and beats for open
-       fills only. Channel model.
+       fills only. Channel model (``channels``, ``channels_lines``).
    * - R5
      - A quad with no covered sample misses, takes line 9 for tile T2 and adds
        nothing to its count. The next quad, for T3 on line 9, replaces the
        line while T2 is still filling, and T3's pixels blend onto T2's data.
      - high
-     - The distributor drops empty quads. A line is replaced only at a count
-       of zero and with no other miss in progress in the slice.
-     - Pipeline model with empty quads, to be written. ``+test=corners`` (an
-       empty quad to T2, then at once a full quad to T3 on the same line).
+     - The distributor drops empty quads, and Q2 drops any that reach it. A
+       line is replaced only at a count of zero and with no miss in progress
+       in the slice.
+     - Pipeline model (``pipeline``, empty quads allowed, and the
+       ``replace_while_filling`` variant). ``+test=corners`` (an empty quad to
+       T2, then at once a full quad to T3 on the same line).
    * - R6
      - Three quad credits per slice (Q0 and a two-entry buffer) meet a credit
        loop of about 11 clocks to column 3. Tile-ordered traffic, four quads
@@ -85,35 +98,36 @@ marked "to be written" or "to be run" does not exist yet.
      - high
      - A four-entry quad buffer and seven credits per slice. The plan derives
        the loop (13 clocks to column 3) and the six credits it needs.
-     - ``+test=workload`` with tile-ordered traffic on both ports,
-       ``samples_per_clock`` at least 31.95.
+     - ``+test=workload`` with tile-ordered traffic on both ports, 32.0
+       samples per clock against 31.95.
    * - R7
      - With ``sx0`` always first, a newer ``sx0`` quad overtakes an older
        ``sx1`` quad that waits for the same slice, and two fragments to one
        pixel blend in reverse order.
      - high
-     - The distributor serves the older quad first, and ``sx0`` first only
-       between quads that arrived at the same edge. The interface states the
-       order between the ports.
-     - ``+test=hazards`` (both ports aimed at one pixel, ``sx1`` held a
-       clock), against the model applied in arrival order.
+     - A head quad waits for any older quad of the other port bound for the
+       same slice, and ``sx0`` counts as older only between quads that arrived
+       at the same edge. The interface states the order between the ports.
+     - ``+test=hazards`` (both ports on one pixel in the same clock and in
+       pairs), against the model applied in arrival order.
    * - R8
      - With a 3-bit response id, two fills open in one slice and answered out
        of order write tile B into tile A's line.
      - high
      - Ids carry ``{slice, line}`` (9 bits), beats of different responses may
        interleave, and a slice keeps one fill open at most.
-     - Channel model (two slices, an L2 that reorders).
-       ``+test=random`` with responses reordered and interleaved.
+     - Channel model (two slices, an L2 that reorders). ``+test=random`` with
+       responses reordered and interleaved.
    * - R9
      - A flush or invalidate sent after the drain finds every slice clock
        gated off. The command is never taken, ``rp_ack`` never rises and the
        dirty lines are never written back.
      - high
      - The wake precedes every input that a slice must take (quads, fill
-       beats, table writes, commands), and a running command counts as busy.
-     - ``+test=state`` (commands after idle gaps from none to well past the
-       gate closing, acknowledged within the plan's bound).
+       beats, table writes, commands), the input valids also hold the gate
+       open, and a running command counts as busy.
+     - ``+test=corners`` (commands after idle gaps of 0 to 46 clocks, on a
+       clean block within the plan's bound).
    * - R10
      - The strip above the inner banks is the only east-west passage over
        them (the macros block M1 to M4 and M5 runs north-south). Read, write,
@@ -124,8 +138,9 @@ marked "to be written" or "to be run" does not exist yet.
        ``fd_`` and ``ev_`` data pins split by halves above their pair
        channels, beat 8 carries one mask word in each half, and the strip
        holds no cells or RAMs.
-     - Global routing of the first placed slice, with the band's overflow
-       recorded in runs/, to be run.
+     - Global routing of the placed slice without overflow
+       (``slice-layer-adjust-none``, ``slice-route-2``). Not yet run on the
+       RTL with the P2 word registered per pair.
    * - R11
      - The plan claimed that the queue hides fill latency for a stream of new
        tiles. Nine beats per fill on a one-beat channel hold the block near
@@ -134,8 +149,8 @@ marked "to be written" or "to be run" does not exist yet.
      - medium
      - The plan states the bound and that the sustained rate needs resident
        tiles, and the workload run measures only after the last fill.
-     - ``+test=newtiles`` (an L2 that answers at once, recorded against about
-       7.1 samples per clock). ``+test=workload`` window.
+     - ``+test=newtiles``, 5.27 samples per clock against the bound of about
+       7.1. ``+test=workload`` window.
    * - R12
      - P4 with exact /255 rounding takes about 1,226 ps at RVT against
        1,084 ps, 142 ps short, and overlay's ``(As - Cs)(Ad - Cd)`` adds about
@@ -143,19 +158,20 @@ marked "to be written" or "to be run" does not exist yet.
      - medium
      - Factor selection and operand differences move to P3, the rounding is
        fused into the multiply, and the lanes are planned in LVT, with SLVT
-       inside the 35% share if needed. A third lane stage would break the
-       12-clock scoreboard assumption, so it was not taken.
-     - Trial synthesis and placement of the slice at SS with the P4 paths
-       recorded in runs/, to be run.
+       inside the 35% share if needed. An extra lane stage would take the trip
+       past the 12-clock scoreboard assumption, so it was not taken.
+     - Trial synthesis, 26,728 cells with one lane and 1.111 ns met by its
+       estimate. Routed slice meets sign-off setup at SS (``slice-route-2``)
+       on the netlist from before the P2 word was registered per pair.
    * - R13
      - P7 registers that drive SRAM inputs directly give 42 to 51 ps of hold
        at FF against 50 ps plus 8 ps of uncertainty, on about 650 pins per
        slice.
      - low-medium
-     - The clock plan clocks the SRAMs early or puts hold buffers on their
-       inputs.
-     - FF hold report on the SRAM input pins after clock-tree synthesis, to
-       be run. Hold at sign-off.
+     - The SRAM clock pins stay sinks of the tree and hold repair buffers
+       their inputs. Early taps were tried and made hold worse.
+     - ``slice-sram-clock-sink`` (-23.5 ps before repair, 2,145 hold buffers,
+       +5 ps after). Sign-off hold met on ``slice-route-2``.
    * - R14
      - Six one-pixel quads at place 0 of different tiles issue in clocks 0 to
        5, so P7 writes bank 0 in clocks 6 to 11. Beats 0, 1 and 2 of a fill
@@ -163,12 +179,12 @@ marked "to be written" or "to be run" does not exist yet.
        two-beat fill buffer full and, since a fill beat cannot be refused, is
        lost.
      - high
-     - An eight-beat fill buffer, issue stalls while it holds a beat, P7
-       keeps priority, and one fill is open per slice. The plan shows that
-       eight entries are exactly enough.
-     - Pipeline model with fill beats in any clock, to be written.
-       ``+test=hazards`` case with the first beat swept across the P7 writes,
-       to be written. Wrapper assertions.
+     - The fill buffer keeps all nine beats by beat number, so it holds a
+       whole tile. Issue stalls while it holds a beat, P7 keeps priority, and
+       one fill is open per slice.
+     - ``+test=hazards`` (the six quads, with the first beat swept across
+       their writes in 48 steps). Wrapper assertions. Pipeline model with an
+       eight-entry buffer in arrival order (``fill_buffer_six`` variant).
    * - R15
      - A register write samples address and data before they arrive. The
        request is synchronized into ``clk`` straight from the pin, while
@@ -176,21 +192,21 @@ marked "to be written" or "to be run" does not exist yet.
        so ``clk`` can take them before they settle.
      - high
      - Address, write bit and data are registered in ``reg_clk`` a cycle
-       before the request goes on to ``clk`` and held until the acknowledge
-       falls. Their paths into ``clk`` carry a maximum-delay bound.
-     - Crossing check at sign-off. ``+test=state`` with the register inputs
-       arriving at their input delay in random clock phase, to be written.
+       before the request goes on to ``clk`` and held until the handshake
+       ends. Their paths into ``clk`` carry a maximum-delay bound.
+     - ``+test=state`` with the register inputs arriving at their input
+       delay. Crossing check at sign-off, not yet run.
    * - R16
      - A blend-state write overtakes a quad still on the spine. The top sees
        every slice idle while a quad for column 3 sits in the spine
        registers, writes the copies, and the quad blends with the new entry
        although it was accepted before the acknowledge.
      - high
-     - The drain waits until the distributor is empty, every quad credit is
+     - The drain waits until the port buffers are empty, every quad credit is
        back and every slice shows idle, and status and credits return through
        the same stages.
-     - ``+test=state`` (table writes in mid-traffic, old entry for quads
-       accepted before the acknowledge).
+     - ``+test=state`` (table writes with quads for the entry on their way to
+       column 3, old entry for quads accepted before the acknowledge).
    * - R17
      - The evict credit was used as an ordering guarantee that the interface
        did not state. A slice sends its fill request once its evict credits
@@ -200,6 +216,6 @@ marked "to be written" or "to be run" does not exist yet.
      - The interface states that a credit returns only once every later fill
        sees the beat and that credits return in order, and a flush
        acknowledges only once all of its credits are back.
-     - Channel model (data of a refill). ``+test=random`` and
-       ``+test=starve`` with an L2 model that stores each beat on arrival and
-       returns credits late.
+     - Channel model (data of a refill, and the ``request_before_done``
+       variant). ``+test=random`` and ``+test=starve`` with an L2 model that
+       stores each beat on arrival and returns credits late.

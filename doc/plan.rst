@@ -30,26 +30,27 @@ We size the block from the fill-rate target.
 
 Full rate therefore needs full quads, traffic spread over all eight slices,
 pixels whose covered samples touch one color, and tiles that are already
-resident. A quad goes
-to slice ``{tile_y[0], tile_x[1:0]}``, so any 4x2 block of tiles touches every
-slice once. The sustained-workload run measures 31.95 samples per clock or
-more on such traffic (see Verification).
+resident. A quad goes to slice ``{tile_y[0], tile_x[1:0]}``, so any 4x2 block
+of tiles touches every slice once. On such traffic ``+test=workload``
+measures 32.0 samples per clock against the goal of 31.95 (see Verification).
 
 New tiles are bounded by the fill channel. A fill is nine beats on a channel
 that carries one beat per clock, which limits the block to one new tile every
 nine clocks. A stream of tiles that are touched once each runs at no more than
 16/9, about 1.8 pixels per clock (7.1 samples per clock), for the whole block.
-Two effects lower that figure further:
+``+test=newtiles`` measures 5.27 samples per clock with an L2 that answers at
+once. Several effects keep it below the bound:
 
-* Each slice keeps at most one fill open, and a fill takes about the L2
-  latency plus 25 clocks from the miss to its last write. Eight slices keep
-  the channel busy only while the L2 answers within about 45 clocks.
-* A dirty victim is written back, and all evict credits of the slice must be
-  back, before the fill request goes out.
+* Each slice keeps one miss open. A fill takes about the L2 latency plus
+  25 clocks from the miss to its last write, and a later miss waits at Q2
+  until it closes, which also holds the quads behind it.
+* A dirty victim is written back, and every evict beat of the slice must have
+  its L2 credit back, before the fill request goes out.
+* Each quad port serves its quads in order, so a slice that waits for credits
+  holds back the quads behind it on that port.
 
-The fragment queue does not hide fill latency. The sustained rate needs
-resident tiles, and the sustained-workload run measures only after the last
-fill.
+We have not measured the share of each. The fragment queue does not hide fill
+latency, and the sustained-workload run measures only after the last fill.
 
 Units
 -----
@@ -62,36 +63,38 @@ A slice contains the following units, listed in the order of its pipeline.
    * - unit
      - stages
      - contains
-   * - input
+   * - quad input
      - Q0
      - quad input register, four-entry quad buffer
    * - tag and ordering
-     - Q1, Q2, P1
-     - tag RAM, line state registers, victim check, scoreboard
+     - Q1, Q2
+     - tag RAM and its port register, reference counts, copy of the dirty
+       bits, tag walks, quad credits
    * - fragment queue
      - P0, P1
-     - quad split, 32-entry queue with its state-index array, issue
-   * - decompressor
-     - P2, P3
-     - mask RAM, four color banks, blend-state copy, bank-side read registers
-   * - blend lanes
-     - P4, P5
-     - L lanes with the standard and advanced equations
-   * - recompressor
-     - P6
-     - merge of equal results, canonical pixel word and mask byte
-   * - bank write
-     - P7
-     - write registers beside the banks
-   * - fill and evict engines
+     - quad split, 32-word queue RAM with its state-index array, five staging
+       registers
+   * - issue
+     - P1
+     - scoreboard, line and bank checks, read slots for pixels and evicts
+   * - bank interface
+     - P2, P7
+     - four color banks and the mask RAM behind their port registers, the P2
+       registers by bank pair, fill input register and fill buffer
+   * - blend pipeline
+     - P3 to P6
+     - decompressor, L lanes with the standard and advanced equations,
+       recompressor
+   * - fill and evict
      -
-     - fill buffer, fill request, evict reads and beats
+     - miss engine, fill request, evict reads and beats, slot credits,
+       commands
+   * - blend-state copy
+     -
+     - 16 entries of two words
    * - control
      -
-     - clock entry gate, reset register, tag clear, commands, status
-
-P3 to P6 form the blend pipeline ``rop_blend_pipe`` (see Blend pipeline
-boundary).
+     - clock entry gate, reset register, status
 
 The top contains the following units, from west to east.
 
@@ -101,26 +104,31 @@ The top contains the following units, from west to east.
    * - unit
      - contains
    * - quad ports
-     - pin registers, a two-quad buffer per port, registered ready
+     - a two-entry buffer of pin registers per port, registered ready
    * - distributor
-     - arrival order, quad credit counters, removal of empty quads
+     - arrival order, quad credit counters, removal of empty quads, wake
    * - blend-state table
-     - 16 entries of two words, broadcast to the slice copies
+     - 16 entries of two words
    * - register port
      - ``reg_clk`` side, ``clk`` side of the handshake, drain and command
-       controller, reset synchronizers
+       controller, ``STATUS`` and ``DROPPED_FILL_BEATS``
+   * - reset synchronizers
+     - core reset at the west and east ends, register reset in each clock
    * - spine
-     - one register stage per slice column for each signal that runs
-       east or west, wake decode, evict slots
+     - one stage per slice column with its reset register, the registers of
+       every signal that runs east or west, evict holding, fill-request
+       holders, wake
    * - east end
-     - fill-request and evict arbiters, L2 credit counters, fill-beat decode,
-       link registers
+     - link control, fill-request arbiter with the open-fill record, fill-beat
+       decode, evict arbiter with the send order, L2 credit counters
 
 Slice pipeline
 --------------
 
-A stage is named by its registers. They load at the start of the stage's
-clock, and we count edges from the one that loads Q0 (edge 0).
+A stage is named by its registers. They load at the edge given in the table,
+and we count edges from the one that loads Q0 (edge 0) for a quad that waits
+nowhere. The SRAMs are driven from port registers beside their pins, so every
+read or write is latched by the macro one edge after its port register loads.
 
 .. list-table::
    :header-rows: 1
@@ -128,100 +136,112 @@ clock, and we count edges from the one that loads Q0 (edge 0).
    * - stage
      - edge
      - registers hold
-     - work in the clock
+     - work in the clock that follows
    * - Q0
      - 0
-     - quad and valid, beside the ``qd_`` pins
+     - quad and valid, beside the ``qd_`` pins, and the quad's tag index in
+       the tag port register
      - into the quad buffer, or on to Q1 when the buffer is empty
    * - Q1
      - 1
-     - quad and its line ``{tile_y[3:1], tile_x[4:2]}``
-     - tag RAM read, latched at this edge
+     - quad, its tag word read at this edge
+     - tag writes made since the read are applied to the word
    * - Q2
      - 2
-     - quad and the tag word
-     - compare, hit or miss, victim check, reference count up by the covered
-       pixels, tag write
+     - quad and its tag word
+     - compare, hit or miss, replacement check, reference count up by the
+       covered pixels, tag write, quad credit back
    * - P0
      - 3
      - quad and its line
      - one covered pixel a clock, in place order, into the fragment queue or
-       straight to issue when the queue is empty
+       straight into the staging registers when the queue is empty
    * - P1
      - 4
-     - issued pixel: color, coverage, place, line, state index
-     - banks and mask RAM read, latched at this edge
-   * - P2
+     - queue head in the first staging register, its bank and mask read in the
+       RAM port registers
+     - issue
+   * - P2 side
      - 5
-     - pixel, its blend-state entry, and beside the RAMs the pixel word and
-       mask word
-     - route to the centre, decompress
-   * - P3
+     - issued pixel beside the RAMs, whose read is latched at this edge
+     - each pair picks its bank word by ``y[0]``
+   * - P2
      - 6
-     - pixel word, mask byte, touched colors
-     - factor selection and operand differences for the first L colors
-   * - P4
+     - pixel, its blend-state entry and mask byte, and its word in the
+       register of its bank pair beside that pair (or all of these in the
+       skid entry)
+     - choice between the pairs by ``x[0]`` in front of P3
+   * - P3
      - 7
+     - pixel word, mask byte, touched colors
+     - factor selection and operand differences for the colors of this pass
+   * - P4
+     - 8
      - lane operands
      - products, rounding fused into the multiply
    * - P5
-     - 8
+     - 9
      - lane products
      - sums, equations, clamp, write mask
    * - P6
-     - 9
+     - 10
      - results
      - recompress into a new pixel word and mask byte
    * - P7
-     - 10
-     - pixel word, mask byte, bank and addresses, beside the RAMs
-     - bank and mask write, latched at edge 11
+     - 11
+     - pixel word, mask byte and addresses in the bank and mask port
+       registers, and a copy of the pixel id
+     - bank and mask write, latched at edge 12
 
-From the Q0 register to the bank write is 11 clocks, one inside the 12 that
-the scoreboard is sized for (below).
+From the Q0 register to the bank write is 12 clocks with nothing waiting.
 
-Issue runs in the clock before P1, on the head of the fragment queue or on the
-pixel that P0 passes straight through. A pixel issues when:
+Issue. A pixel's reads are armed in the clock before it becomes the head, so
+that the RAM port registers load with P1 at edge 4 and the macros read at
+edge 5. They are armed when:
 
-* the scoreboard holds nothing for it,
-* its line is ready (valid, not waiting for a fill),
-* P7 does not write its bank at that edge, and no evict read takes the slot,
-* the fill buffer is empty, and
-* P1 and P2 will both move on at this edge and at the next.
+* its line is not the line of the miss in progress,
+* the fill buffer and the ``fd_`` input register hold no beat,
+* no P7 or fill write takes the port register of the pixel's bank at the
+  same edge, and
+* no evict read takes the slot, since an evict read goes first.
 
-The last condition matters because the RAM outputs hold a read for one clock
-only, so a pixel that enters P1 must enter P2 at the following edge. P1 and P2
-stand still while P3 holds a pixel of more than L colors. The slice knows for
-how long from the remaining count in P3 and from the mask byte and coverage of
-the pixel in P2.
+In the clock after P1 loads, the head issues into P2 side when its reads
+were armed, the scoreboard holds nothing for it, its line is still ready, and
+P2 with its skid entry has room for it. A read that is armed but not used is
+dropped, and the head is armed again.
 
-Read-modify-write distance. The banks latch a pixel's read at edge 4 and its
-write at edge 11, seven edges apart, and P1 to P7 is six clocks. The bank of a
-pixel is its place in its quad (``{y[0], x[0]}``) and P0 hands out a quad's
-pixels in place order. In a stream of full quads the pixel whose write is
-latched at an edge was therefore issued seven pixels before the one whose read
-is latched there. Seven is not a multiple of four, so the two always use
-different banks, and a full-quad stream never needs a read and a write of one
-bank in one clock. Partial quads, pixels of more than L colors, and fill and
-evict traffic break the pattern, and then issue waits for the bank slot.
+The next read can replace a RAM output after one clock, so the word must be
+taken into P2 at the edge after the read. P3 holds a pixel of more than L
+colors for ceil(k/L) clocks and drives ``p2_ready`` from a register, so P2
+stands still while P3 holds. The skid entry takes the word that arrives
+meanwhile, and issue waits while P2 and the skid entry could both be full.
+
+Read-modify-write distance. The banks latch a pixel's read at edge t (5) and
+its write at edge t + 7 (12). The bank of a pixel is its place in its quad
+(``{y[0], x[0]}``), and P0 hands out a quad's pixels in place order. In a
+stream of full quads the pixel whose write is latched at an edge was therefore
+issued seven pixels before the one whose read is latched there. Seven is not a
+multiple of four, so the two always use different banks, and a full-quad stream
+never needs a read and a write of one bank in one clock. Partial quads, pixels
+of more than L colors, and fill and evict traffic break the pattern, and then
+the bank check at issue holds the pixel.
 
 Scoreboard. A pixel must not read its word while an earlier fragment to the
-same pixel lies between its own read and write. When the head's read would be
-latched, those earlier pixels stand in P1 to P6, and a seventh in P7 is
-written at that same edge. The scoreboard compares the head's id
-``{line, p}`` with the ids of P1 to P7 and holds it while one matches. P3 to
-P6 come from the blend pipeline's ``stage_id``. The P7 entry is also covered
-by the bank rule, and we keep it so that correctness does not rest on that
-rule. With no bypass, two fragments to one pixel issue at least seven clocks
-apart.
+same pixel lies between its own read and write. The scoreboard compares the
+head's id ``{line, p}`` with the ids in P2 side, P2, the skid entry, P3 to P6
+(the blend pipeline's ``stage_id``) and the P7 copy, which is every stage from
+the read to the write, and holds the head while one matches. The P7 entry is
+also covered by the bank check, and we keep it so that correctness does not
+rest on that check. With no bypass, two fragments to one pixel are read at
+least eight clocks apart.
 
 The requirements size the scoreboard for a read-modify-write of at most 12
 clocks from the slice input register to the bank write, without contention.
-Our pipeline takes 11, of which four (Q0 to P0) come before the read, and the
-scoreboard spans the other seven. A pixel of more than L colors spends one more
-clock in P3, which makes its own trip 12. P1 and P2 stall with it, and no entry
-is added. An extra lane stage would make the trip 12 clocks and 13 for such
-pixels, past the assumption, and the lanes therefore keep two stages.
+Our pipeline takes exactly 12, five before the read and seven after it. A
+pixel of k > L colors spends ceil(k/L) - 1 more clocks in P3, up to three with
+one lane. P2 and issue stall with it, so no stage holds a pixel that the
+scoreboard does not see. Any further stage on this path would take the trip
+past the assumption, so the lanes keep two stages.
 
 Lines and misses
 ----------------
@@ -231,33 +251,44 @@ the 26-bit tile address. The state that changes every clock stays in
 registers beside it:
 
 * a reference count per line (6 bits), the pixels that have passed Q2 and not
-  yet been written by P7,
-* the one miss that the slice has in progress (its line, victim tile and
-  phase).
+  yet been written by P7, at most about 50,
+* a copy of the dirty bit of every tag, written with every tag write,
+* the one miss that the slice has in progress (its line, new tile and phase).
 
 Q2 handles a quad as follows.
 
-* Hit. The count goes up by the quad's covered pixels. A clean line is
-  marked dirty with a tag write.
-* Miss. Q2 waits until the line's count is zero and no other miss is in
-  progress in the slice. It then writes the tag with valid, dirty and the new
-  tile, raises the count and starts the miss. The line is dirty from the
-  start, because every quad that reaches a slice covers a sample.
+* Empty. A quad with no covered sample leaves Q2 and returns its credit,
+  without a tag write or a count.
+* Hit. The count goes up by the quad's covered pixels as the quad enters P0.
+  A clean line is marked dirty with a tag write at the same time.
+* Miss. Q2 waits until the line's count is zero and no miss is in progress in
+  the slice. It then writes the tag with valid, dirty and the new tile, raises
+  the count and starts the miss. The line is dirty from the start, because
+  only a quad that covers a sample gets this far.
 
-A slice handles one miss at a time. A second miss waits in Q2 until the first
-one's fill has closed. Pixels behind a filling line wait at the queue head
-anyway, which makes the rule cheap, and it keeps one fill open per slice.
-Replacing a line only at count zero and with no miss in progress means two
-tiles never share a line while pixels or beats of the first are in flight.
+A slice handles one miss at a time. A later miss waits in Q2 until the fill
+of the one before has closed, and the quads behind it wait with it. Pixels
+behind a filling line wait at the queue head anyway, which makes the rule
+cheap. Replacing a line only at count zero and with no miss in progress means
+two tiles never share a line while pixels or beats of the first are in flight,
+so no line is ever filling or evicting when it is replaced.
 
-The tag RAM has one port. A tag write from Q2 takes it for one clock, and the
-quad behind does not load Q1 at that edge. The quad already in Q1 read its
-tag word before the write, so when both name the same line it must not use
-that word. It either reads again or takes the written word.
+The tag RAM has one port, shared in this order: the tag walks, a tag write
+from Q2, a read again for the quad in Q1, and the read for the next quad. A
+quad that moves into Q1 without its read in the port register reads again in
+a later clock. *Protocol models* found that a quad in Q1 can hold a tag word
+that a write from Q2 has since replaced. The slice therefore applies to the
+Q1 word every tag write made after its read, taken from the port register or
+from the decision in Q2. The pipeline model checks the read again, and the
+forwarding is not modelled.
 
 After a reset the slice writes all 64 tag words invalid (64 clocks) and only
 then returns its quad credits. Invalidate writes the 64 words the same way.
-Flush reads each tag, evicts each dirty line and writes it back clean.
+Flush reads the tag of each line that the dirty copy marks, hands the line to
+the evict engine, which takes one line at a time, and writes the tag back
+clean. A flush of a slice with no dirty line takes 64 clocks. A command of 11
+runs the flush and then the invalidate with one ``sts_cmd_done``, and a command
+of 00 is answered with ``sts_cmd_done`` at once.
 
 Slice ports
 -----------
@@ -280,15 +311,16 @@ ports are on ``clk``.
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - scan shift enable, test mode (opens every clock gate and takes resets from the pins)
+     - scan shift enable, test mode (opens every clock gate and takes resets
+       from the pins)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
-     - scan chains, stitched after placement; ``scan_out`` is tied low in RTL
+     - scan chains, stitched after placement (``scan_out`` is tied low in RTL)
    * - ``qd_valid``, ``qd_quad``
      - in
      - 1, 176
-     - a quad in the top-level format; only sent against a quad credit
+     - a quad in the top-level format, only sent against a quad credit
    * - ``sts_qcredit``
      - out
      - 1
@@ -296,8 +328,8 @@ ports are on ``clk``.
    * - ``fq_valid``, ``fq_tile``, ``fq_line``
      - out
      - 1, 26, 6
-     - fill request, one clock; at most one fill open per slice, so the top
-       always takes it
+     - fill request, one clock. A slice has one fill open at most, so the top
+       always takes it.
    * - ``fd_valid``, ``fd_line``, ``fd_beat``, ``fd_data``
      - in
      - 1, 6, 4, 256
@@ -309,7 +341,7 @@ ports are on ``clk``.
    * - ``ev_credit``
      - in
      - 1
-     - one evict slot credit back; two slots at reset
+     - one evict slot credit back, two slots at reset
    * - ``ev_done``
      - in
      - 1
@@ -326,47 +358,31 @@ ports are on ``clk``.
    * - ``ctl_cmd_valid``, ``ctl_cmd``
      - in
      - 1, 2
-     - command, one clock: [0] flush, [1] invalidate; only sent to an idle slice
+     - command, one clock, only sent to an idle slice: [0] flush, [1]
+       invalidate
    * - ``sts_idle``
      - out
      - 1
-     - no quad, pixel, open fill, unsent or uncredited evict beat, or command
+     - no quad, pixel, miss, fill beat, evict beat without its slot credit or
+       ``ev_done``, blend-state write, command or output pulse in the slice
    * - ``sts_cmd_done``
      - out
      - 1
      - the command has finished, one clock
 
-Quad credits. Each slice grants 7 quad credits: the Q0 register, the four-entry
-quad buffer, Q1 and Q2. A credit returns when a quad moves from Q2 into P0, and
-after a reset the slice returns its 7 credits once its 64 tag words are written
-invalid. The top counts credits per slice and sends a quad only against one.
+Quad credits. Each slice grants 7 quad credits: the Q0 register, the
+four-entry quad buffer, Q1 and Q2. Q0 holds its quad while the buffer is full.
+A credit returns when a quad leaves Q2, into P0 or dropped, and after a reset
+the slice returns its 7 credits, one a clock, once its 64 tag words are
+written invalid. The top counts credits per slice and sends a quad only
+against one.
 
-Clock entry. The slice's entry gate opens at an edge when ``ctl_wake`` was high
-at the edge before, when the slice is busy, or while the slice reset is
-asserted. ``test_mode`` opens it too.
-
-Fill. A fill opens when the slice sends ``fq_valid`` and closes when beat 8 has
-been written. Beats land in an eight-beat fill buffer. While it holds a beat,
-issue stalls, so that P7 empties within six clocks. The buffer then writes one
-pixel beat a clock, one half into a bank of each pair, and beat 8 into the mask
-RAM in two clocks. Beats arrive at most one a clock, so eight entries hold
-every beat that arrives while the pixels issued before the first beat pass P7
-(see Fills and evicts). P7 keeps priority on every write port.
-
-Evict. A miss on a dirty victim reads its nine beats through issue's read
-slots, sends them against slot credits, and sends the fill request only once
-every evict beat of the slice has its ``ev_done``. A flush evicts every dirty
-line this way and signals ``sts_cmd_done`` once every ``ev_done`` is in.
-
-Blend lanes. L = 1 lane (see Throughput). A pixel touching k colors holds P3
-for ceil(k/L) clocks, which stalls only P1 and P2.
-
-Blend pipeline boundary
------------------------
+Blend pipeline
+--------------
 
 The blend pipeline (``rop_blend_pipe``) holds P3 to P6. It takes a pixel from
 the P2 registers and leaves its result in the P6 registers, from which the P7
-write registers beside the banks are loaded.
+port registers beside the banks are loaded.
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +402,9 @@ write registers beside the banks are loaded.
    * - ``p2_ready``
      - out
      - 1
-     - P3 takes the pixel at this edge; low while P3 holds a pixel of more
-       than two touched colors, and driven from P3's own registers only
+     - P3 takes the pixel at this edge. Driven from a register in P3, it is
+       low in every pass but the last of a pixel of more than ``LANES``
+       touched colors.
    * - ``p2_color``, ``p2_coverage``, ``p2_id``
      - in
      - 32, 4, 10
@@ -410,61 +427,68 @@ write registers beside the banks are loaded.
      - 1, 10, 128, 8
      - the result: the new pixel word and mask byte, in canonical form
 
-After P3 nothing stalls, so a pixel accepted by P3 reaches P6 after a fixed
-number of clocks, counted from its last clock in P3. The number of lanes is the
-parameter ``LANES`` (1 to 4, 1 by default).
+The number of lanes is the parameter ``LANES`` (1 to 4, 1 by default). P3
+deals the touched colors of a pixel to the lanes, ``LANES`` a pass, and holds
+the pixel for ceil(k/``LANES``) clocks. After P3 nothing stalls, and
+``p6_valid`` rises three clocks after the pixel's last clock in P3.
+
+Each lane channel needs at most three products. Since
+``m(a, 255 - b) = a - m(a, b)`` for every pair, the term ``X`` of the advanced
+equations equals ``S.c + D.c - m(S.c, D.a) - m(D.c, S.a)``, and darken,
+lighten and difference need only those two products. The /255 rounding is
+fused into the multiply as ``(a*b*257 + 32896) >> 16``, which equals
+``m(a, b)`` for every pair, so no rounding adder follows the product.
 
 Fills and evicts
 ----------------
 
-This section sizes the Fill and Evict rules under Slice ports.
+Fill. A fill opens when the slice sends ``fq_valid`` and closes once all nine
+beats are written. The fill buffer keeps the beats by beat number, eight
+256-bit pixel beats and the two 64-bit mask words of beat 8, so it holds a
+whole tile and cannot overflow however long the writes wait. P7 keeps the
+first claim on every write port. A pixel beat is written in a clock in which
+P7 writes neither bank of its row, a mask word in a clock in which P7 writes
+no mask byte, and of the pixel beats that can go, the lowest goes first. The
+line is ready for issue once the fill has closed.
 
-Fill buffer. A fill beat is never refused and P7 keeps every write port, so a
-beat may have to wait. In the worst case beat 0 enters the buffer at edge a,
-and a pixel that issued at that same edge (decided before the beat was there)
-writes beat 0's bank. It reaches P7 six clocks later, and its write is latched
-at edge a + 7. Issue has stopped in the meantime, and beat 0 is written at
-edge a + 8. By
-then beats 1 to 7 have entered behind it at one a clock, so the buffer holds
-eight beats, and beat 8 takes the entry that beat 0 frees. From there the
-buffer writes one pixel beat a clock with nothing more to come, because the
-slice has only one fill open, and beat 8's two mask clocks come last. Eight
-entries are therefore exactly enough.
+No pixel read is armed while a beat waits, so that P7 drains and pixel writes
+cannot hold the fill off for ever. P7 empties within six clocks of the stall
+only when no pixel holds P3 (*Protocol models*), and with one lane the last
+pixel write can come twelve clocks after the first stalled clock. The buffer
+does not depend on that time.
 
-Six one-pixel quads at place 0 of six different tiles show why the buffer is
-needed at all. They issue in clocks 0 to 5, so P7 writes bank 0 in clocks 6 to
-11. Beats 0, 1 and 2 of a fill that arrive in clocks 6, 7 and 8 all wait, and
-beat 0 needs bank 0, so a buffer of two beats would lose beat 2.
+Beat b (0 to 7) goes into banks ``2*b[1]`` and ``2*b[1]+1`` at address
+``{line, b[2], b[0]}``, the low half into the west pair and the high half
+into the east pair. Beat 8 goes into mask words ``{line, 0}`` and
+``{line, 1}``.
 
-The buffer writes beat b (0 to 7) into banks ``2*b[1]`` and ``2*b[1]+1`` at
-address ``{line, b[2], b[0]}``, the low half into the west pair and the high
-half into the east pair. Beat 8 goes into mask words ``{line, 0}`` and
-``{line, 1}``. The fill closes after the second mask write, and the line is
-then ready for issue.
+Evict. A miss on a dirty victim reads the victim's nine beats through issue's
+read slots and sends them against slot credits. Beat b reads both banks of
+its row in one clock, and beat 8 reads the two mask words in two clocks on the
+mask RAM's read port. A bank read waits for a clock in which neither P7 nor
+the fill buffer writes its banks, and every evict read takes the whole issue
+slot. The engine reads a beat only while it holds a slot credit, and beat 8
+takes its credit at its first mask read. A flush evicts every dirty line this
+way, one line at a time.
 
-Evict reads use the same addresses. Beat b reads both banks in one clock, and
-beat 8 reads the two mask words in two clocks on the mask RAM's read port.
-Each read takes a clock in which issue stands aside and P7 writes neither
-bank. The engine reads a beat only when it holds a slot credit and its output
-register is free. An evict therefore needs no more than one beat of storage in
-the slice.
-
-Ordering. The slice counts its evict beats that have no ``ev_done`` yet, and it
-sends a fill request only while that count is zero. The L2 returns a beat's
-credit only once every later fill request sees the beat, so a tile that was
-written back is never filled stale. A flush finishes only at a count of zero,
-so its acknowledge also means that the L2 holds all the lines it wrote back.
-The top gives each returned L2 credit to its slice from a list of slice numbers
-kept in send order, which is correct only because the L2 returns credits in
-order.
+Ordering. The slice counts its evict beats that have no ``ev_done`` yet, and a
+miss with a dirty victim sends its fill request only once that count is zero.
+A miss with a clean victim finds the count at zero, because every earlier
+evict settled before its own fill request or flush ended. The L2 returns a
+beat's credit only once every later fill request sees the beat, so a tile
+that was written back is never filled stale. A flush ends only at a count of
+zero with both slot credits back, so its acknowledge also means that the L2
+holds all the lines it wrote back. The top gives each returned L2 credit to
+its slice from a list of slice numbers kept in send order, which is correct
+only because the L2 returns credits in order.
 
 Credit loop
 -----------
 
 The distributor sends a quad to a slice only against one of that slice's seven
 credits, and those credits must cover the loop from the distributor to the
-slice and back. For column 3, counting from the edge at which the distributor
-sends (edge 0):
+slice and back. For column 3, counting from the edge at which the quad leaves
+the port buffer and the credit is taken (edge 0):
 
 .. list-table::
    :header-rows: 1
@@ -472,22 +496,24 @@ sends (edge 0):
    * - edge
      - step
    * - 0
-     - quad in the distributor's output register
-   * - 1 to 4
-     - spine registers of columns 0 to 3
-   * - 5
+     - quad in the column 0 spine register, credit count down
+   * - 1 to 3
+     - spine registers of columns 1 to 3
+   * - 4
      - slice Q0
-   * - 6, 7
+   * - 5, 6
      - Q1, Q2 (the quad buffer is passed when empty)
-   * - 8
+   * - 7
      - quad into P0, ``sts_qcredit`` register set
-   * - 9 to 12
+   * - 8 to 11
      - return registers of columns 3 to 0
+   * - 12
+     - credit count up
    * - 13
-     - credit counter, which can send on it at this edge
+     - the next quad can leave on that credit
 
-The loop R is therefore 13 clocks for column 3 and 7 for column 0. The part F
-from the send to P0 is 8 clocks for column 3.
+The loop R is therefore 2c + 7 clocks for column c (7, 9, 11 and 13), and the
+part F from the send to P0 is c + 4 clocks.
 
 Tile-ordered traffic sends a slice the four quads of one tile in four
 consecutive clocks, and at full rate the next tile for that slice follows 16
@@ -544,20 +570,26 @@ Memories
 The eight slices hold 56 macros, about 6,090 um2 per slice. The banks form two
 pairs by ``x[0]``, banks 0 and 2 in the west pair and 1 and 3 in the east
 pair. The state index of a queued pixel rides in a 32 x 4 register array that
-shares the queue's pointers.
+shares the queue's pointers, and the five staging registers carry it with the
+pixel.
 
-Each macro sits behind its own wrapper, and the wrapper asserts that its ports
-never see two writers, or a read and a write of a single-port RAM, in one
-clock. The kit ships no usable simulation model for ``fakeram7_64x28`` or the
-two register files, and the project writes them.
+Each macro sits behind its own wrapper. The bank and mask wrappers assert
+that no write port sees two writers in one clock, the bank wrapper that no
+read meets a write, and the queue wrapper that no read meets a write of the
+same word. The tag RAM is driven from a single port register. The kit ships
+no usable simulation model for ``fakeram7_64x28`` or the two register files,
+and the project writes them.
 
-The mask RAM can be read and written at one address in one clock, when P7
-writes one pixel's byte and issue reads the word for another pixel. The reader
-uses only its own byte, which the scoreboard keeps from being written in that
-clock, so the RAM must return stored data in the bytes that are not written.
-The simulation model returns random data in a byte that is read and written
-in the same clock, and the wrapper asserts that the reader never uses such a
-byte, so any use of one shows in the bench.
+The mask RAM is read and written at one word in one clock when P7 writes one
+pixel's byte and issue reads the word for another pixel of the same eight. The
+reader uses only its own byte. A pixel's byte is written only together with
+its bank, so the bank check at issue keeps the reader's byte from being
+written in that clock. The RAM must then return the stored data in the bytes
+that are not written. The macro's typical-only view says nothing about a read
+and a write of one word in one clock, so this is an assumption about the
+macro, not a property that we have checked. The simulation model returns
+random data in a byte that is read and written in the same clock, and the
+wrapper asserts that the bytes never overlap.
 
 The macros have a typical view only. Their timing carries a 10% derate at all
 corners, and the figures that rest on them (slack on SRAM paths, SRAM power)
@@ -566,63 +598,73 @@ are estimates.
 Top level
 ---------
 
-Ports and distributor. Each quad port has a pin register and a two-quad buffer,
-so that ready can be driven from a register. The distributor drops quads with
-no covered sample and sends the others east on two buses, at most one quad a
-clock to any slice. It serves the older of the two waiting quads first, and
-``sx0`` first only between quads that arrived at the same edge. A younger quad
-passes an older one only when they go to different slices. Both buses have the
-same stages, which keeps the quads for one slice in the order in which they
-were sent. The credit counters start at zero after a reset and count up as the
-slices return their credits.
+Ports and distributor. Each quad port captures quads into a two-entry buffer
+of pin registers, and its ready register is high while at most one entry will
+be held. The distributor drops quads with no covered sample without spending a
+credit and sends the others east on two buses. A head quad waits while an
+older quad of the other port is bound for the same slice, and between quads
+that arrived at the same edge ``sx0`` counts as older. A younger quad
+therefore passes an older one only when they go to different slices, and no
+slice gets two quads at one edge. Both buses have the same stages, which keeps
+the quads for one slice in the order in which they were sent. The credit
+counters start at zero after a reset and count up as the slices return their
+credits, and the ports open once every counter is full.
 
 Spine. Each column stage has one register for each signal that runs past it.
-East run the two quad buses, table writes and commands, evict beats and fill
-requests. West run the fill beats and the slices' returns (quad credits, idle,
-command done, evict slot credits and done). A slice's credits and its idle bit
-return through the same stages, so the top never sees a credit that is newer
-than the idle bit beside it. Each stage also decodes ``ctl_wake`` for its two
-slices, high while the stage before it or the stage itself holds a transfer
-for them.
+East run the reset chain, the two quad buses, table writes and commands, the
+wake of the west end, the evict slots, the arrival bits of evict beats and the
+fill-request merge. West run the fill beats, the evict grants and done
+pulses, the wake of the east end, and the slices' returns (quad credits, idle
+and command done), with the dropped-beat pulse and the link state. A slice's
+credits and its idle bit return through the same stages, so the top never
+sees a credit that is newer than the idle bit beside it.
 
-Evict beats share one eastward bus. Each slice owns two evict slots in its
-column stage. The east end's evict arbiter grants one beat a clock, round robin
-over the slices that hold one, and only while it holds an L2 evict credit. The
-grant runs west to column 0 and turns back east as an empty slot named for the
-slice, and the column that holds the beat fills the slot as it passes. Every
-grant thus returns to the east end after the same number of clocks. Beats never
-meet in a spine register, and the spine needs no ready. A slot returns
-``ev_credit`` when its beat leaves, and the slice gets ``ev_done`` when the L2
-returns that beat's credit.
+Wake. Each column stage registers ``ctl_wake`` for its two slices. It is high
+while the west end wakes the slice (a quad for it in a port buffer, any of its
+credits out, or a drain running), while the east end holds an open fill for it,
+or while the column holds evict beats of the slice without their ``ev_done``.
 
-Fill requests wait in a one-entry holder per slice in its column stage, which
-is always free because a slice has one fill open at most. A held request joins
-the eastward merge in a clock when none passes from further west. The east end
-keeps one waiting request per slice and sends them round robin against the L2
-request credits.
+Evict beats share one eastward bus. The slice's two slot credits stand for a
+holding of two beats per slice in its column stage. The east end's evict
+arbiter grants one beat a clock, round robin over the slices that hold one,
+and only while the link is up and it holds an L2 evict credit. The grant runs
+west to column 0 and turns back east as an empty slot named for the slice, and
+the column that holds the beat fills the slot as it passes and returns
+``ev_credit``. Every beat thus reaches the east end after the same number of
+clocks, beats never meet in a spine register, and the spine needs no ready.
+The east end records the slice of each beat as it leaves on ``l2e_valid``, in a
+queue as deep as the evict credits, and each ``l2e_credit`` sends ``ev_done`` to
+the slice at its head.
+
+Fill requests wait in a one-entry holder per slice in its column stage. A held
+request joins the eastward merge in a clock when none passes from further
+west. The east end keeps one waiting request per slice and sends them round
+robin while the link is up and it holds an L2 request credit. A slice keeps
+one fill open because of these holders and its fill buffer. *Protocol models*
+showed that a second open fill can find the holder still full.
 
 The east end registers fill beats at the pins and decodes slice and line from
-``l2f_rsp_id``. It records each slice's open fill when its request leaves and
-closes it with beat 8, and it drops a beat whose id names no open fill. Each
-dropped beat sends a pulse west to ``DROPPED_FILL_BEATS``, which sits with the
-register port.
+``l2f_rsp_id``. It records each slice's open fill when the request reaches
+the east end and closes it with beat 8, and it drops a beat whose id names no
+open fill. Each dropped beat sends a pulse west to ``DROPPED_FILL_BEATS``, which
+sits with the register port.
 
 Table writes and commands. The drain and command controller sits at the west
 end on the core reset. For a write to ``BLEND_STATE0`` or ``BLEND_STATE1`` it:
 
 #. closes both quad ports,
-#. waits until the port buffers and the distributor are empty, all 56 credits
-   are back and every slice shows idle,
+#. waits until the port buffers are empty, all 56 credits are back and every
+   slice shows idle,
 #. writes the entry and broadcasts the word to the slice copies,
+#. waits five clocks, enough for the word to pass the four column registers
+   and the slice's input register into every copy,
 #. reopens the ports and acknowledges.
 
-Quads sent after the broadcast follow it through the same spine stages, so no
-quad can reach a slice before its copy is written. A command runs the same
-drain, broadcasts ``ctl_cmd`` and acknowledges when all eight ``sts_cmd_done``
-pulses are in. A write of 0 to ``COMMAND`` does nothing and is acknowledged at
-once, without a drain. After a register-port reset the controller may still be
-finishing a write or command, and a new table write or command waits until it
-is idle. Reads are answered at once.
+A command runs the same drain, broadcasts ``ctl_cmd`` and acknowledges when all
+eight ``sts_cmd_done`` pulses are in. A write of 0 to ``COMMAND`` does nothing
+and is acknowledged at once, without a drain. After a register-port reset the
+controller may still be finishing a write or command, and a new table write or
+command waits until it is idle. Reads are answered at once.
 
 On an idle block with no dirty line, an invalidate or a flush is acknowledged
 within 200 ``clk`` cycles plus six ``reg_clk`` cycles of ``rp_req`` rising. A
@@ -659,7 +701,7 @@ Resets
 
 Both resets are synchronous at the flops, because no ASAP7 scan flop has an
 asynchronous reset. Each enters through a two-flop synchronizer
-(``rop_reset_sync``) in its own clock.
+(``rop_reset_sync``) in the clock of the flops that it resets.
 
 .. list-table::
    :header-rows: 1
@@ -670,37 +712,37 @@ asynchronous reset. Each enters through a two-flop synchronizer
    * - west core
      - ``rst_n`` through the west synchronizer
      - quad ports, distributor, blend-state table, drain and command
-       controller, spine column registers
+       controller, ``DROPPED_FILL_BEATS``
+   * - column
+     - west core reset through one register per spine column
+     - that column's spine stage
    * - slice
-     - west core reset through one register per spine column and the
-       slice reset register
+     - its column's reset through the slice reset register
      - the slice
    * - east core
-     - ``rst_n`` through the east synchronizer, held until the column 3
-       reset register releases
-     - arbiters, L2 credit counters, fill decode, link registers
+     - ``rst_n`` through the east synchronizer for entry, and for release also
+       the column 3 reset through one more register
+     - link registers, arbiters, L2 credit counters, open-fill record, send
+       order
    * - register side
      - ``reg_rst_n`` through its ``reg_clk`` synchronizer
      - ``reg_clk`` side of the register port
    * - handshake
      - ``reg_rst_n`` through a ``clk`` synchronizer
-     - request synchronizer, handshake state, acknowledge and read-data hold
-       on ``clk``
-
-The quad-port ready registers also take ``rst_n`` straight from the pin, so
-that ready falls at the first edge that samples it low, as the interface asks.
-They are the only flops that sample a reset pin without a synchronizer.
+     - request synchronizer, handshake state, acknowledge and the record of a
+       table write to redo, on ``clk``
 
 Core reset length. We count from the first ``clk`` edge that samples ``rst_n``
-low (edge 1). The west synchronizer is low at edge 2, the column registers at
-edges 3 to 6, and the slice reset register of column 3 at edge 7. The entry
-gate's enable register is forced on at edge 8, and the gated flops take their
-reset at edge 9, the flops behind inferred gates included. Assertion and
-release travel the same path, so with one more clock for a sample lost at the
-pin, ten clocks of ``rst_n`` put every flop of the block into reset at one
-common edge. *Marettimo-ROP interface* asks for 24. The other 14 leave room for
-reset stages that timing closure may add in the slices or on the spine, without
-a change at the ports.
+low (edge 1). The west and east synchronizers are low at edge 2, so the quad
+ready registers and the link registers fall at edge 3. The column registers
+are low at edges 3 to 6 and the slice reset register of column 3 at edge 7.
+The entry gate's enable register is forced on at edge 8, and the gated flops
+take their reset at edge 9, the flops behind inferred gates included.
+Assertion and release travel the same path, so with one more clock for a
+sample lost at the pin, ten clocks of ``rst_n`` put every flop of the block
+into reset at one common edge. *Marettimo-ROP interface* asks for 24. The other
+14 leave room for reset stages that timing closure may add in the slices or on
+the spine, without a change at the ports.
 
 Register reset length. The ``reg_clk`` side takes its reset at the third
 ``reg_clk`` edge at the latest, after two synchronizer edges and a sample that
@@ -710,17 +752,23 @@ side in reset until after the ``reg_clk`` side has entered it, so both sides
 are in reset together for a full cycle. That gives the four ``reg_clk`` cycles
 of the interface.
 
-After a core reset the quad ports open once every slice has cleared its tags
-and returned its credits. Column 3 leaves reset seven clocks after the first
-edge that samples ``rst_n`` high, clears for 64 clocks, returns seven credits
-one a clock, and the credits need five more clocks to reach the counter. Ready
-rises about 85 clocks after that edge.
+Leaving a core reset. Now edge 1 is the first edge that samples ``rst_n``
+high. The east end leaves reset at edge 7, once the reset has passed column 3,
+and the links rise three edges later, at edge 10. Column 3's slices leave reset
+at edge 7, clear their tags for 64 clocks, return seven credits at edges 72 to
+78, and the credits reach the counter five clocks later. The ports open at
+edge 84, and ready rises at edge 85, 84 to 85 clocks after ``rst_n`` rises. A
+table write that is written again after the reset (below) keeps the ports shut
+for its drain, its write and its five-clock wait, about seven clocks more.
+These edges are read from the RTL, and the interface allows 100 clocks.
 
 A reset of one domain alone acts as follows.
 
 * Core reset alone. The handshake is not reset. It holds the access in
   progress and starts it again once the west core reset has ended, so a read
-  returns post-reset state and a table write lands on the reset table. The
+  returns post-reset state and a table write lands on the reset table. A table
+  write whose acknowledge is still crossing back when the core reset comes is
+  written again once the core is up, and later requests wait until it is. The
   links stay low until the east end leaves reset, and both sides of each L2
   channel restart at the reset credit counts.
 * Register reset alone. Both sides of the handshake reset and the access is
@@ -728,9 +776,15 @@ A reset of one domain alone acts as follows.
   that has started therefore finishes, and the next table write or command
   waits for it.
 
+A core reset during a write-back can leave the tile in the L2 with some beats
+new and some old (*Protocol models*). After a core reset the bench's
+reference model takes the L2 model's contents as they stand, so either value
+of each beat passes.
+
 No port takes a transfer while the logic behind it is in reset. The quad ports
-hold ready low, the fill channel ignores beats while its link is low, and the
-handshake honors a request only while neither of its two resets is asserted.
+hold ready low, the east end ignores fill beats and credits and sends nothing
+while its link is low, and the handshake honors a request only while neither
+of its two resets is asserted.
 
 Clock crossings
 ---------------
@@ -750,15 +804,15 @@ through these paths.
        took the request
    * - ``rp_write``, ``rp_addr``, ``rp_wdata`` registers
      - ``clk``
-     - held from the edge that took the request until ``rp_ack`` falls, and
-       sampled only after the synchronized request
+     - loaded at the edge that took the request and held until the handshake
+       has ended, sampled only after the synchronized request
    * - acknowledge register
      - ``reg_clk``
      - two-flop synchronizer
    * - read-data hold register
      - ``reg_clk``
-     - loaded before the acknowledge rises and held until it falls, captured
-       into ``rp_rdata`` with ``rp_ack``
+     - loaded no later than the edge that raises the acknowledge and held
+       until the next request, captured into ``rp_rdata`` with ``rp_ack``
    * - ``reg_rst_n`` pin
      - ``clk``
      - two-flop synchronizer, resets the ``clk`` side of the handshake
@@ -774,39 +828,45 @@ Clock gating
 ------------
 
 Every slice has an integrated clock gate (``rop_clock_gate``) at its clock
-pin, opened as Clock entry under Slice ports gives. Its enable register sits
-beside it on the ungated clock and is clocked from the gate's own point in the
-tree. The enable path thus stays local and does not race the slice's insertion
-delay.
+pin. Its enable register sits beside it on the ungated clock and is clocked
+from the gate's own point in the tree, so the enable path stays local and does
+not race the slice's insertion delay. The register loads the OR of:
 
-The slice's busy term also covers each output pulse register that is still
-set (``sts_qcredit``, ``sts_cmd_done``, ``fq_valid``, ``ev_valid``). Otherwise
-the gate could close on a pulse that is high, and the pulse would repeat when
-the gate next opens.
+* the slice reset, so that reset reaches every gated flop,
+* ``ctl_wake``,
+* the input valids (``qd_valid``, ``fd_valid``, ``bs_valid``,
+  ``ctl_cmd_valid``) and ``ev_credit`` and ``ev_done``, so that a transfer
+  sampled in the clock in which the wake falls still finds the gate open a
+  clock later,
+* the slice's busy term.
+
+``test_mode`` opens the gate too. The busy term also covers each output pulse
+register that is still set (``sts_qcredit``, ``sts_cmd_done``, ``fq_valid``,
+``ev_valid``). Otherwise the gate could close on a pulse that is high, and the
+pulse would repeat when the gate next opens.
 
 Inside the slice the pipeline, the bank interface, the fill buffer and the
 blend-state copy sit behind gates inferred from their load enables, which are
 also open under reset. The top gates each spine stage by its valid bits and
 the table and port buffers by their load enables. At least 95% of flops must
 be behind a gate at each level. The only ungated flops in a slice are the
-wake and reset input registers and the enable register.
+reset register and the enable register.
 
 Scan
 ----
 
 There are 36 chains, four in each slice and four at the top, mapped to
-``scan_in`` and ``scan_out`` as the interface gives. Each chain holds flops of
-one clock only. The slice is all ``clk``, and at the top one chain holds the
-``reg_clk`` flops and three hold ``clk``. No chain ends on the first stage of a
-synchronizer, so a flop that captures an asynchronous signal never drives a
-scan output.
+``scan_in`` and ``scan_out`` as the interface gives. Flops are swapped to scan
+flops after the floorplan, and the chains are stitched by location after the
+first global placement and balanced to one flop. Flops of a second clock
+(``reg_clk`` at the top) end the first chains behind a lockup latch, and
+synchronizer stages stay plain flops outside the chains, so a flop that
+captures an asynchronous signal never drives a scan output.
 
-Flops are swapped to scan flops after the floorplan and the chains are stitched
-by location after the first global placement. ``test_mode`` opens all clock
-gates and bypasses the reset synchronizers and reset registers, so that each
-flop takes its reset from ``rst_n`` or ``reg_rst_n`` at the pins. A slice chain
-holds about 2,000 flops and a top ``clk`` chain about 4,000, which shift in 40
-us at 10 ns.
+``test_mode`` opens all clock gates and bypasses the reset synchronizers and
+reset registers, so that each flop takes its reset from ``rst_n`` or
+``reg_rst_n`` at the pins. A slice chain holds about 2,200 flops and a top
+chain about 2,900, which shift in 29 us at 10 ns.
 
 Floorplan and power
 -------------------
@@ -849,11 +909,10 @@ Idle power
 
 Standard-cell power with the clock running and no fragments must be at most
 15% of the standard-cell power of the sustained workload. Both figures come
-from the routed netlist with its parasitics at the setup corner (SS, 0.63 V,
-100 C). The workload figure uses the activity of the sustained-workload window
-and the idle figure the activity of an idle window that starts once the entry
-gates have closed, at least 20 clocks after the last transfer, with both
-resets high and no register access.
+from the routed netlist with its parasitics. The workload figure uses the
+activity of the window of ``+test=workload``, and the idle figure that of an
+idle window of the same length after a reset, with both resets high and no
+quads, L2 traffic or register access. *Project checks* gives the procedure.
 
 In the idle window only the clock tree up to the slice gates, the ungated
 flops and leakage remain. Leakage is the largest share at 100 C. Each SLVT cell
@@ -863,58 +922,40 @@ Sizes
 -----
 
 The requirements estimate 26,000 cells per slice and 14,000 at the top, about
-222,000 placed instances with the eight slices and 40,000 unique. Our flop
-counts, before the first synthesis:
+222,000 placed instances with the eight slices and 40,000 unique. The slice's
+trial synthesis gave 26,728 cells with one lane (see Throughput), and the
+netlist routed in run ``slice-route-2`` had 26,877. The SRAM clock runs
+(``slice-sram-clock-sink``) counted 8,633 flops in the slice.
+
+No cell count of the top is recorded yet. Counted from its RTL, the top holds
+about 11,500 flops:
 
 .. list-table::
    :header-rows: 1
 
-   * - slice
+   * - top
      - flops
-     - top
-     - flops
-   * - pin registers
-     - 820
-     - quad ports
-     - 1,060
-   * - quad buffer, Q1, Q2
-     - 1,090
-     - quad buses on the spine
-     - 1,800
-   * - line state
-     - 400
-     - fill beats on the spine
-     - 1,350
-   * - queue, P0, P1
-     - 380
-     - evict beats and slots
-     - 6,010
-   * - P2 to P7
-     - 1,800
-     - fill requests
-     - 440
-   * - blend-state copy
-     - 980
-     - blend-state table and broadcast
-     - 1,130
-   * - fill buffer
-     - 2,060
-     - east end and returns
+   * - quad ports
+     - 730
+   * - quad buses on the spine
+     - 1,440
+   * - fill beats on the spine
+     - 1,080
+   * - evict holding, merge, grants and done
+     - 5,860
+   * - fill-request holders, merge and arbiter
+     - 730
+   * - blend-state table and broadcast
+     - 1,140
+   * - register port and reset synchronizers
+     - 200
+   * - distributor, east end and returns
      - 300
-   * - evict engine and control
-     - 390
-     - register port
-     - 180
    * - total
-     - about 7,900
-     - total
-     - about 12,300
+     - about 11,500
 
-The slice fits its estimate. At the top the sixteen evict slots alone take
-about 4,600 flops, so the 14,000-cell estimate is tight and the first
-synthesis decides. The lane count L may then move between 1 and 4 to bring the
-slice nearest 26,000 cells. With one lane, pixels of two colors take two clocks
-and the eight-pixel rate holds only for pixels of one color.
+The sixteen evict slots alone take about 4,600 flops, so the 14,000-cell
+estimate is tight and the top's synthesis decides.
 
 Verification
 ------------
@@ -923,8 +964,9 @@ The reference model (SystemVerilog) is written from the interface and this
 plan before the RTL. It takes quads in arrival order, keeps each tile in
 compressed form, and answers fills and register reads. The top-level bench is
 written from the specification by someone other than the RTL's author. It
-checks each evicted tile and register read against the model, and the
-slice is tested where it stands in the top. The runs are:
+checks each evicted tile and register read against the model, and the slice
+is tested where it stands in the top. The wrapper assertions hold in every
+run. The runs are:
 
 .. list-table::
    :header-rows: 1
@@ -933,55 +975,68 @@ slice is tested where it stands in the top. The runs are:
      - traffic
      - passes when
    * - ``+test=workload``
-     - tile-ordered full quads on both ports over resident tiles, pixels of at
-       most two colors, one blend state, then an idle window
+     - tile-ordered full quads over 128 resident tiles, port 0 for the even
+       slices and port 1 for the odd ones, pixels of one color, one blend
+       state, then an idle window
      - ``FIGURE samples_per_clock`` is at least 31.95, counted as covered
-       samples accepted on both ports over at least 4,000 clocks that start
-       after the last fill beat is written. The run also writes the activity
-       for power.
+       samples accepted on both ports over 4,000 clocks that start 200 clocks
+       after the last fill has closed. The run also prints the window and
+       writes the activity for power.
    * - ``+test=modes``
-     - every factor, standard and advanced equation, write mask and constant
-       color, blend disabled
+     - every factor and equation code, write masks, constant colors, blend
+       disabled, pixels of one to four colors
      - all tiles match the model
-   * - ``+test=random``
-     - random quads with misses, table writes and commands, L2 latency swept
-       from 1 to 40 clocks, responses reordered and interleaved
+   * - ``+test=random`` (seeds 21 and 22)
+     - full-rate tile traffic with misses, then random quads with table
+       writes, commands and ``STATUS`` reads. The L2 answers in 1 to 40 clocks
+       (20 to 40 with seed 22), out of order and interleaved.
      - all tiles and reads match the model
    * - ``+test=newtiles``
      - a stream of tiles touched once each, with an L2 that answers at once
-     - the figure is recorded against the bound of about 7.1 samples per
-       clock, with no pass bar
+     - ``FIGURE new_tile_samples_per_clock`` is recorded against the bound of
+       about 7.1, with no pass bar
    * - ``+test=hazards``
-     - fragments to one pixel from both ports into one slice with ``sx1``
-       held a clock, repeats in consecutive issue slots, fill beats landing
-       while P7 writes their banks
+     - fragments to one pixel from both ports in one clock and from one port
+       back to back, with order-dependent blends, evicts of the hazard tile,
+       and one-pixel quads writing bank 0 while a fill arrives, its first beat
+       swept across those writes in 48 steps
      - all pixels match the model applied in arrival order
    * - ``+test=starve``
      - the L2 holds back request and evict credits for long stretches
      - nothing is lost, and no fill request passes an uncredited evict
    * - ``+test=state``
-     - table writes and commands while quads are on the spine, the register
-       inputs arriving at their input delay in random clock phase
+     - table writes while quads for that entry are on their way to column 3,
+       commands and ``STATUS`` reads, the register inputs arriving at their
+       input delay
      - quads accepted before the acknowledge use the old entry and later
        ones the new
    * - ``+test=resets``
-     - each reset alone and both together at the minimum length, from a
-       random start state, in mid-traffic, at every ``clk`` cycle of a
-       register access, with credits and a fill outstanding, then an access
-       in the first cycle after the reset
+     - each reset at its minimum length: core reset with fills open and
+       evict credits owed, core reset in mid-fill and then the same tile,
+       register reset in a table write and in a read, each followed by a read
+       in the first cycle after it, both resets together in mid-traffic, and a
+       core reset starting in every clock of a read and of a table write
      - no transfer is taken in reset, each ``rp_ack`` answers one request,
        credit counters stay in bounds, beats arrive only for open fills
    * - ``+test=corners``
-     - an empty quad followed at once by a quad to another tile on the same
-       line, commands after the gates close and in the first clock after,
-       beats with no open fill, unmapped addresses, a zero command
-     - all tiles and reads match the model, commands finish within their
-       bound
+     - misses on all 64 lines of a slice right after power-up, an empty quad
+       followed at once by quads to another tile on the same line, commands
+       after idle gaps of 0 to 46 clocks, a zero command, unmapped addresses,
+       beats with no open fill
+     - all tiles and reads match the model, commands on a clean block finish
+       within their bound, ``DROPPED_FILL_BEATS`` counts the stray beats
+
+All ten runs pass on the committed RTL and bench, with the figures given
+under Throughput.
 
 The tag and ordering rules and the fill and evict protocol are model-checked
-(``make model``) before their RTL, in a channel model and a pipeline model
-whose sizes and omissions are given in *Protocol models*. Each counterexample
-they find becomes a bench case.
+(``make model``) in a channel model and a pipeline model, whose sizes,
+omissions and results are given in *Protocol models*. Both finish without an
+error. The pipeline model keeps the fill buffer as eight entries in arrival
+order, with two lanes, and frees the miss engine once the fill request has
+gone. The RTL keeps the beats by number, has one lane and frees the engine
+only when the fill closes. *Protocol models* lists a bench case for each
+counterexample that the models found.
 
 Our own scripts cover what the sign-off command does not measure.
 
@@ -1010,5 +1065,9 @@ Our own scripts cover what the sign-off command does not measure.
      - utilization, keep-outs, pin sides, macro orientation, chains and
        routing layers as above
 
-Sign-off runs per level on ``rop_slice`` and ``rop_top`` against the locked
-limits.
+The four-state reset check passes on the RTL of both levels and has not run on
+a netlist. Sign-off runs per level on ``rop_slice`` and ``rop_top`` against the
+locked limits. The slice was routed and met sign-off setup and hold, with
+49 pins over the slew limit (``slice-route-2``), on a netlist from before the
+P2 word was registered per bank pair. No layout run is recorded yet on the
+current slice RTL.
