@@ -61,15 +61,17 @@ The channel width comes from the wires that must leave it northwards, since
 M2 and M4 are closed by the banks on both sides and every east-west wire of
 the pair runs through the band:
 
-* read data of both banks to the P2 register in the centre: 256;
+* the pair's registered read word (P2) to the centre: 128;
 * the P7 write word from the centre: 128;
 * fill words from the fill buffer above: 128;
 * addresses, enables and the mask traffic: about 30.
 
-That is about 540 wires on M3 and M5, which give 48.6 tracks per micron. We
+That is about 410 wires on M3 and M5, which give 48.6 tracks per micron. We
 plan them at half the tracks, which leaves the other half to the port
 registers, the hold buffers that the SRAM inputs will need and the straps, so
-the channel needs 540 / (48.6 x 0.5) = 22, rounded to 21.6 (50 width steps).
+the channel needs 410 / (48.6 x 0.5) = 17. We keep 21.6 (50 width steps),
+which the read mux of the first RTL needed (540 wires) and the trial
+placement below confirmed.
 Between the 1.08 macro halos that leaves 19.44 of rows. Each channel row has a
 tap at both ends, so the tap distance rule holds in it. A trial placement with
 15.12 channels overflowed at the channel mouths (about 200 gcell edges short

@@ -58,7 +58,10 @@ A core reset alone:
 * drives ``l2f_link_up`` and ``l2e_link_up`` low (see the L2 channels);
 * leaves a register access in progress waiting. It is carried out exactly once
   after the core leaves reset, and ``rp_ack`` follows. A write to the table that
-  was caught by the reset is applied to the table after the reset.
+  was caught by the reset is applied to the table after the reset, and the
+  requests that follow wait until it is;
+* may leave a tile whose write-back it cut with some beats new and some old in
+  the L2.
 
 A register-port reset alone:
 
@@ -209,8 +212,10 @@ Link. ``l2f_link_up`` and ``l2e_link_up`` fall no later than the third rising
 edge of ``clk`` that samples ``rst_n`` low, and rise three edges after the
 synchronized core reset ends at the east end. While a link is low the block
 ignores ``l2f_rsp_valid``, ``l2f_req_credit`` and ``l2e_credit``, and the L2 must
-drop its pending responses and the credits that it owes. When a link rises, both
-sides restart at the reset credit counts.
+drop its pending responses and the credits that it owes. The L2 must have
+stopped sending and dropped what it owes before the link rises, so nothing is
+in flight in either direction when it does. When a link rises, both sides
+restart at the reset credit counts.
 
 Register port
 -------------

@@ -143,7 +143,9 @@ Left out:
 * pixels 2 to 15 of a tile, more than three quads a run, and pixels of other
   lines in the first configuration;
 * the L2 side of evict beats, as a slot credit and its ``ev_done`` return
-  together, and the evicted data reaches the L2 at the read.
+  together, and the evicted data reaches the L2 at the read;
+* the P2 skid entry of the RTL. The RTL has one lane, so a pixel holds P3 for
+  up to four clocks, and only the occupancy run used a hold of 4.
 
 Results
 -------
@@ -233,16 +235,17 @@ and the specification must state them.
   word again in a later clock. Forwarding the written word to a Q1 quad of the
   same index should give the same compare, but it was not modelled.
 * Q2 holds a missing quad until the miss engine is free, the victim's count is
-  zero, and the victim is neither filling nor evicting. The engine is free once
-  the fill request has gone. The next victim may then be evicted while that fill
-  is open, and its request waits until the fill closes and every evict beat has
-  its ``ev_done``.
+  zero, and the victim is neither filling nor evicting. The models free the
+  miss engine once the fill request has gone, so the next victim may be evicted
+  while that fill is open. The RTL frees it only when the fill closes, so it
+  allows fewer orders than the models.
 * The reference count rises at Q2 by the covered pixels and falls at the P7
   write. The filling flag falls when the second mask word of the fill is written.
   The evicting flag falls after the last evict read.
-* Write ports go to P7 first, then to the fill buffer, whose beats are written in
-  order (a pixel beat needs both banks of its pair, the mask beat the mask port
-  for two clocks). An evict read comes next and takes the whole issue clock.
+* Write ports go to P7 first, then to the fill buffer (a pixel beat needs one
+  bank of each pair, the mask beat the mask port for two clocks). The model
+  writes its beats in order from eight entries. The RTL keeps all nine beats by
+  number and writes the lowest one whose banks P7 leaves free. An evict read comes next and takes the whole issue clock.
   Issue comes last.
 * An evict read is made only while a slot credit is free, and beat 8 takes its
   credit at the first of its two mask reads.
