@@ -67,3 +67,37 @@ proc keep_out {x_low y_low x_high y_high} {
     }
   }
 }
+
+# Places a cell FIRM in the row whose top edge is at y_top, at the first free
+# sites at or east of x, so that it needs no legalisation.
+proc place_beside_pin {inst x y_top} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] != [dbu $y_top] || [$box xMin] > [dbu $x] || [$box xMax] < [dbu $x]} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set left [expr {[$box xMin] + (([dbu $x] - $width / 2 - [$box xMin]) / $site_width) * $site_width}]
+    while {$left + $width <= [$box xMax]} {
+      set busy 0
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other isPlaced] && [$other_box xMin] < $left + $width && [$other_box xMax] > $left
+            && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+          set busy 1
+          break
+        }
+      }
+      if {!$busy} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [$box yMin]
+        $inst setPlacementStatus FIRM
+        return
+      }
+      incr left $site_width
+    }
+  }
+  error "no free sites for [$inst getName] near $x"
+}

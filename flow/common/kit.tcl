@@ -14,19 +14,42 @@ proc read_layout_libraries {} {
   }
 }
 
-# Slow corner only. The SRAM views are typical, so their timing is an estimate.
-proc read_libraries {} {
+# Cell views of one process corner (SS, TT or FF), then the SRAM views, which
+# are typical only, so their timing is an estimate at every corner.
+proc liberty_files {process} {
   global platform_dir vt_flavors sram_masters
   set lib_dir $platform_dir/lib/NLDM
+  set files {}
   foreach vt $vt_flavors {
-    foreach group [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-                        OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
-                        SEQ_${vt}VT_SS_nldm_220123.lib] {
-      read_liberty $lib_dir/asap7sc7p5t_$group
+    foreach group [list AO_${vt}VT_${process}_nldm_211120.lib.gz INVBUF_${vt}VT_${process}_nldm_220122.lib.gz \
+                        OA_${vt}VT_${process}_nldm_211120.lib.gz SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz \
+                        SEQ_${vt}VT_${process}_nldm_220123.lib] {
+      lappend files $lib_dir/asap7sc7p5t_$group
     }
   }
   foreach master $sram_masters {
-    read_liberty $lib_dir/$master.lib
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+set corner_process {slow SS typical TT fast FF}
+
+# One corner is read plain. Several are defined first, and each gets its own
+# views, the macros' included.
+proc read_libraries {{corners slow}} {
+  global platform_dir corner_process
+  if {[llength $corners] == 1} {
+    foreach file [liberty_files [dict get $corner_process $corners]] {
+      read_liberty $file
+    }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach file [liberty_files [dict get $corner_process $corner]] {
+        read_liberty -corner $corner $file
+      }
+    }
   }
   source $platform_dir/liberty_suppressions.tcl
   apply_cell_list
@@ -63,19 +86,26 @@ proc apply_cell_list {} {
   puts "cell list: [dict size $approved] approved, [llength $banned] library cells dont_use"
 }
 
-proc read_constraints {} {
+# Stages behind the tree set ::clock_tree_built before they read the SDC, so
+# that the port budgets count from the mean clock arrival. Clock wires are
+# estimated on M5, where the tree is routed, not at the platform's mean.
+proc read_constraints {{sdc_file ""}} {
   global platform_dir
-  read_sdc $::env(SDC_FILE)
+  if {$sdc_file eq ""} {
+    set sdc_file $::env(SDC_FILE)
+  }
+  read_sdc $sdc_file
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
 }
 
 proc stage_path {name ext} {
   return $::env(BUILD_DIR)/$name.$ext
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
   read_db [stage_path $name odb]
-  read_libraries
+  read_libraries $corners
 }
 
 proc save_stage {name} {

@@ -272,3 +272,49 @@ proc connect_scan_output {bterm chain_net} {
   }
   $bterm connect $chain_net
 }
+
+# Synthesis ties the test pin of the clock gates it infers low. Every gate's
+# SE moves to the test_mode net, or shift would stop at a closed gate, and a
+# tie cell left without loads goes with its net.
+proc connect_clock_gate_tests {test_port} {
+  set block [ord::get_db_block]
+  set test_net [[$block findBTerm $test_port] getNet]
+  set moved 0
+  set old_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq $test_net} {
+      continue
+    }
+    if {$net ne "NULL"} {
+      $enable disconnect
+      dict set old_nets [$net getName] $net
+    }
+    $enable connect $test_net
+    incr moved
+  }
+  dict for {name net} $old_nets {
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      foreach tie $ties {
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan: $moved clock gates take SE from $test_port"
+}

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common floorplan.tcl]
+source [file join [file dirname [info script]] .. common tree.tcl]
 
 read_layout_libraries
 read_libraries
@@ -179,5 +180,10 @@ foreach {pins low high} $groups {
 }
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_spacing -min_distance_in_tracks \
   -exclude left:* -exclude right:* -exclude bottom:*
+
+# CLOCK ENTRY
+# The entry gate stands in the top row under the clock pin, so that only a
+# short stub of the clock runs ungated and the tree grows from the gate.
+place_beside_pin [entry_gate clk] $centre_x $core_top
 
 save_stage floorplan

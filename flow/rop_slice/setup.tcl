@@ -28,11 +28,24 @@ set strap_spacing 0.24
 set strap_pitch 10.8
 set strap_offset 2.7
 
+# CLOCK TREE AND REPAIR
+set repair_corners {slow fast}
+set tree_pattern BUFx12*_ASAP7_75t_R   ;# non-SLVT tree of the approved clock-tree list
+set max_skew 40
+set max_clock_slew 60
+set setup_margin 10
+set hold_margin 5
+
 # PLACEMENT AND ROUTING
 set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_R
 set scan_chains 4
 set scan_exclude {}
 set scan_band 5.4                  ;# serpentine band height of the chains
 set scan_edge north                ;# where the scan pins are
+set layer_adjustments {}             ;# none: any cut overflowed at the foot of the inner banks
+set route_time_limit 900           ;# seconds for each call of the detailed router
+set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_SL}  ;# one set for each Vt implant

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SCAN FLOPS
 swap_scan_flops scan_en $scan_exclude
+connect_clock_gate_tests test_mode
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density
@@ -19,8 +20,24 @@ global_placement -timing_driven -density $place_density
 # there so that the chain nets are counted.
 stitch_scan_chains $scan_chains {scan_in[%d]} {scan_out[%d]} $scan_exclude $scan_band $scan_edge
 
+# PORT BUFFERS
+# Every port gets a buffer of its own once the scan outputs are stitched.
+# buffer_ports passes over inputs under case analysis, so the two test inputs
+# get theirs by hand, kept as they are so that their trees hang behind them.
+buffer_ports -buffer_cell $port_buffer
+foreach port {scan_en test_mode} {
+  set_dont_touch [insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer \
+    -net_name ${port}_buffered]
+}
+
 # PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
+
+# SCAN ENABLE AND TEST MODE TREES
+# Both ports are held by case analysis, which repair leaves alone unless told,
+# and they fan out to every scan flop, clock gate and slice.
+estimate_parasitics -placement
+repair_design -case_ports
 detailed_placement
 check_placement
 

@@ -2,11 +2,20 @@ source [file join [file dirname [info script]] .. common kit.tcl]
 
 set design rop_top
 
-# The slice's timing view, once the slice has one. Until then the top's paths
-# end untimed at the slice pins.
-proc read_slice_view {} {
-  if {[info exists ::env(SLICE_LIB)] && [file exists $::env(SLICE_LIB)]} {
-    read_liberty $::env(SLICE_LIB)
+# The slice's timing views, once the slice has them, one for each corner that
+# the session loads. Until then the top's paths end untimed at the slice pins.
+proc read_slice_view {{corners slow}} {
+  if {![info exists ::env(SLICE_LIB)] || ![file exists $::env(SLICE_LIB)]} {
+    return
+  }
+  set suffix {slow _ss typical _tt fast _ff}
+  foreach corner $corners {
+    set view [string map [list _ss.lib [dict get $suffix $corner].lib] $::env(SLICE_LIB)]
+    if {[llength $corners] == 1} {
+      read_liberty $view
+    } else {
+      read_liberty -corner $corner $view
+    }
   }
 }
 
@@ -35,7 +44,22 @@ set mesh_width 1.6                 ;# M8 and M9
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.6
+set port_buffer BUFx2_ASAP7_75t_R
 set scan_chains 4
 set scan_exclude {*sync*}          ;# synchronizer stages stay out of the chains
 set scan_band 5.4
 set scan_edge west
+set layer_adjustments {}             ;# none: the spine routed without overflow
+set route_time_limit 900           ;# seconds for each call of the detailed router
+set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_SL}  ;# one set for each Vt implant
+
+# CLOCK TREE AND REPAIR
+set repair_corners {slow fast}
+set tree_pattern BUFx12*_ASAP7_75t_R   ;# non-SLVT tree of the approved clock-tree list
+set max_skew 40
+set max_clock_slew 60
+set setup_margin 10
+set hold_margin 5
+set trim_buffer BUFx4_ASAP7_75t_R   ;# delay in front of the slice clock pins, from the clock-tree list
+set trim_tolerance 10

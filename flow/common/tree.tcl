@@ -1,0 +1,178 @@
+set macro_clock_pins {clk rclk wclk}
+
+# Buffers of the approved clock-tree list whose names match the pattern.
+proc tree_cells {pattern} {
+  set handle [open $::env(CLOCK_TREE_LIST)]
+  set cells {}
+  foreach line [split [read $handle] "\n"] {
+    set name [string trim $line]
+    if {[string match $pattern $name]} {
+      lappend cells $name
+    }
+  }
+  close $handle
+  if {[llength $cells] == 0} {
+    error "no clock-tree cell matches $pattern"
+  }
+  return $cells
+}
+
+# The clock gate whose own clock comes from the clock port.
+proc entry_gate {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  error "no clock gate on $port"
+}
+
+# Hold at every SRAM data, address and enable pin, worst first.
+proc report_macro_hold {masters corner file} {
+  global macro_clock_pins
+  set pins {}
+  foreach master $masters {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ni $macro_clock_pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  report_checks -path_delay min -to $pins -corner $corner -group_path_count 5 -format full_clock > $file
+  report_checks -path_delay min -to $pins -corner $corner -group_path_count [llength $pins] \
+    -endpoint_path_count 1 -format end >> $file
+}
+
+# POCKETS
+# A pocket is a box of the core that wires leave only through its top edge,
+# such as the channel between two banks. Each is {name x_low y_low x_high
+# y_high} in database units. A net with pins in two pockets runs round the
+# banks, which the tree builder's estimates do not see.
+
+proc pin_place {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pocket_of {iterm pockets} {
+  lassign [pin_place $iterm] x y
+  foreach pocket $pockets {
+    lassign $pocket name x_low y_low x_high y_high
+    if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [pin_place $iterm] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# A clock gate whose registers lie in several pockets gets a copy in each
+# but the one that holds most of them, and a gate that stands outside that
+# pocket moves into it. Fixed gates, such as the entry gate, stay. A copy shares the gate's enable, test and clock nets
+# and stands at the middle of its registers. Cells are legalised after.
+proc split_gates {pockets} {
+  set block [ord::get_db_block]
+  set copies 0
+  set moves 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate isFixed]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        dict lappend loads [pocket_of $iterm $pockets] $iterm
+      }
+    }
+    set inside [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
+      [dict remove $loads ""]]
+    if {[llength $inside] == 0} {
+      continue
+    }
+    foreach {pocket iterms} [lrange $inside 2 end] {
+      set name [$gate getName]_$pocket
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation {*}[centre_of $iterms]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    if {[pocket_of [$gate findITerm GCLK] $pockets] ne [lindex $inside 0]} {
+      $gate setLocation {*}[centre_of [lindex $inside 1]]
+      incr moves
+    }
+  }
+  global_connect
+  puts "clock: $copies gate copies and $moves gates moved into the pockets of their registers"
+}
+
+# The sinks of the net that lie in a pocket move behind a tap buffer near the
+# pocket's top, so that the tree gives each pocket a branch of its own. The
+# taps are legalised after.
+proc tap_pockets {net_name pockets cell} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach pocket $pockets {
+    lassign $pocket name x_low y_low x_high y_high
+    set tap_net [odb::dbNet_create $block ${name}_clock]
+    $tap_net setSigType CLOCK
+    set moved 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [pocket_of $iterm [list $pocket]] eq $name} {
+        $iterm disconnect
+        $iterm connect $tap_net
+        incr moved
+      }
+    }
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_clock_tap]
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tap_net
+    $tap setLocation [expr {($x_low + $x_high) / 2}] [expr {$y_high - 2 * $row_height}]
+    $tap setPlacementStatus PLACED
+    set_dont_touch [$tap getName]
+    puts "clock: $moved sinks in $name behind [$tap getName]"
+  }
+  global_connect
+}
+
+# The pockets of the slice: each bank pair's channel and the centre between
+# the pairs, from the foot of the banks to their tops.
+proc bank_pockets {master} {
+  set banks [lsort -integer -index 0 [lmap inst [instances_of $master] {list [[$inst getBBox] xMin] $inst}]]
+  set pockets {}
+  foreach {name west east} [list west_channel 0 1 centre 1 2 east_channel 2 3] {
+    set west_box [[lindex $banks $west 1] getBBox]
+    set east_box [[lindex $banks $east 1] getBBox]
+    lappend pockets [list $name [$west_box xMax] [$west_box yMin] [$east_box xMin] \
+      [expr {min([$west_box yMax], [$east_box yMax])}]]
+  }
+  return $pockets
+}

@@ -1,0 +1,19 @@
+run,commit_or_state,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+slice-sram-clock-tap,5f95f64 with the layout flow uncommitted,rop_slice,clock,0.038,0.0,0.006,,,11516,SRAM clocks tapped one level above their port registers' gates: SRAM hold -0.080 before repair and 2975 hold buffers
+slice-sram-clock-sink,5f95f64 with the layout flow uncommitted,rop_slice,clock,0.031,0.0,0.005,,,11481,SRAM clock pins kept as tree sinks: SRAM hold -0.023 before repair and 2145 hold buffers; kept
+slice-layer-adjust-none,5f95f64 with the layout flow uncommitted,rop_slice,global route,-1.830,,,0,,,no adjustment: no overflow; usage M2 22% M3 40% M4 35% M5 31%; kept
+slice-layer-adjust-all25,5f95f64 with the layout flow uncommitted,rop_slice,global route,-1.058,,,4590,,,0.25 on M2 to M5: overflow at the foot of the inner banks
+slice-layer-adjust-m2,5f95f64 with the layout flow uncommitted,rop_slice,global route,-1.612,,,5097,,,0.5 on M2 and 0.25 on M3 to M5
+slice-clock-pockets,5f95f64 with the layout flow uncommitted,rop_slice,global route,-1.847,,-0.020,0,,,channel taps and gate copies: slow latency 336 to 469 ps at global route against up to 650 ps stock
+slice-read-mux-none,5f95f64 with the layout flow uncommitted,rop_slice,global route,-0.951,-80.093,0.005,0,,,repair on global routes reached +0.019 before the routes were made again
+slice-read-mux-incremental,5f95f64 with the layout flow uncommitted,rop_slice,route,-0.967,-121.558,0.010,0,1010,,only touched nets routed again; east channel mouth left 1010 router violations
+slice-read-mux-regions,5f95f64 with the layout flow uncommitted,rop_slice,place,-0.012,-0.012,,2254,,,mux cone in regions: global route fails at the east channel (1102 nets for 1060 tracks); dropped
+slice-route-1,9840709 with the layout flow uncommitted,rop_slice,final,-0.491,-25.861,0.008,0,35,11875,first full route; sign-off setup SS -0.495 (147 endpoints); 251 slew pins over
+slice-route-2,9840709 with the layout flow uncommitted,rop_slice,final,0.001,0.0,0.007,0,0,,repair on extracted wires after the detailed route; sign-off slack passes; 49 slew pins over at SS
+slice-route-3,8da478b with the layout flow uncommitted,rop_slice,final,0.004,0.0,0.008,0,2,12089,P2 word registered per pair (RTL); global route after repair -0.703; sign-off slack passes (setup 0.018); 187 slew and 2 capacitance pins over at SS; one clock pin at 90 ps at TT
+slice-pocket-repeaters-gr,8da478b with the layout flow uncommitted,rop_slice,global route,-0.627,-22.118,-0.010,0,,,749 repeaters at the pocket tops: against -0.703 and -28.269 without; 342 limit pins against 504
+top-route-1,9840709 with the layout flow uncommitted,rop_top,final,0.010,0.0,0.004,0,0,172133,first top on the slice views; stock tree
+top-route-2,working tree after 9840709 with the layout flow uncommitted,rop_top,final,0.030,0.0,0.007,0,0,172578,views of slice-route-2; scan ports missed 0.323 at placement and closed at route
+slice-pocket-repeaters-final,8da478b with the layout flow uncommitted,rop_slice,final,-0.006,-0.006,0.005,0,12,,749 pocket repeaters routed: 145 limit pins against 196 but setup missed and 10 more router markers; dropped
+top-route-3,8da478b with the layout flow uncommitted,rop_top,final,-0.051,-0.342,0.009,0,0,172997,views of slice-route-3; scan ports into column 2 and 3 slices miss; stock tree puts top registers about 170 ps after the slices' registers
+top-route-4,8da478b with the layout flow uncommitted,rop_top,final,0.023,0.0,0.008,0,0,172657,stock tree with 17 trim buffers at the slice clock pins: slice registers within 10 ps of the top's mean arrival; kept
