@@ -47,7 +47,7 @@ PLACED_LOG_FAULTS := STA-0366|STA-0367|STA-0368|STA-0369|unconstrained endpoints
 .PHONY: check-placed-rop_slice
 check-placed-rop_slice: $(BUILD)/rop_slice/place.odb
 	@mkdir -p $(BUILD)/rop_slice/logs
-	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(BUILD)/rop_slice CELL_LIST=$(CELL_LIST) SDC_FILE=$(or $(CHECK_SDC),$(SDC_rop_slice)) \
+	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(BUILD)/rop_slice CELL_LIST=$(CELL_LIST) SDC_FILE=$(or $(CHECK_SDC),constraints/rop_slice.func.sdc) \
 		$(PNR) -threads $(FLOW_THREADS) -exit scripts/check_placed.tcl > $(BUILD)/rop_slice/logs/check_placed.log 2>&1 \
 		|| { tail -20 $(BUILD)/rop_slice/logs/check_placed.log; exit 1; }
 	@! grep -E "$(PLACED_LOG_FAULTS)" $(BUILD)/rop_slice/logs/check_placed.log
@@ -61,6 +61,21 @@ early-rop_slice: $(BUILD)/rop_slice/place.odb
 
 early-rop_top: $(BUILD)/rop_top/synth/rop_top.v
 	$(SIGNOFF) run signoff/rop_top.toml --early $(BUILD)/rop_top/synth/rop_top.v --out $(BUILD)/signoff/rop_top.early
+
+# SIGN-OFF
+
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level, slice first, and the project checks. Its failures are the next work.
+.PHONY: signoff
+signoff:
+	$(MAKE) finish-rop_slice views-rop_slice
+	$(MAKE) finish-rop_top
+	status=0; \
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # CI
 
