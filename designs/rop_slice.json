@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 6,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -69,6 +69,7 @@
       "+test=random +seed=21",
       "+test=random +seed=22",
       "+test=newtiles",
+      "+test=singles",
       "+test=hazards +seed=31",
       "+test=starve +seed=41",
       "+test=state +seed=51",

@@ -73,7 +73,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 6,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -81,6 +81,7 @@
       "+test=random +seed=21",
       "+test=random +seed=22",
       "+test=newtiles",
+      "+test=singles",
       "+test=hazards +seed=31",
       "+test=starve +seed=41",
       "+test=state +seed=51",

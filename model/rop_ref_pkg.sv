@@ -409,6 +409,8 @@ package rop_ref_pkg;
   pixel_t      evict_pixels[longint];
   longint      evict_serial = 0;
 
+  logic [25:0] fills_expected[SLICES][$];  // misses in order, by slice, until their request is seen
+
   longint      quads_applied = 0;
   longint      pixels_applied = 0;
   longint      pixels_by_colors[5];  // covered pixels by the number of stored colors they read
@@ -431,16 +433,17 @@ package rop_ref_pkg;
     end
   endfunction
 
-  function automatic void clear_evicts();
+  function automatic void clear_pending();
     evict_tiles.delete();
     evict_numbers.delete();
     evict_pixels.delete();
+    for (int slice = 0; slice < SLICES; slice++) fills_expected[slice].delete();
   endfunction
 
   function automatic void ref_power_up();
     l2_store.delete();
     ref_memory.delete();
-    clear_evicts();
+    clear_pending();
     reset_lines();
     reset_states();
   endfunction
@@ -448,7 +451,7 @@ package rop_ref_pkg;
   // A core reset loses every line, so the L2 content becomes the reference from here on.
   function automatic void ref_core_reset();
     ref_memory = l2_store;
-    clear_evicts();
+    clear_pending();
     reset_lines();
     reset_states();
   endfunction
@@ -483,6 +486,7 @@ package rop_ref_pkg;
       line_dirty[slice][line] = 1'b0;
       line_tile[slice][line] = tile;
       for (int place = 0; place < 16; place++) line_data[slice][line][place] = memory_pixel(tile, place);
+      fills_expected[slice].push_back(tile);
       fills_predicted++;
     end
     for (int pixel = 0; pixel < 4; pixel++) begin
@@ -545,6 +549,20 @@ package rop_ref_pkg;
     if (word_address == ADDR_ID) return ID_VALUE;
     if (is_state_address(word_address)) return address[2] ? state1[address[6:3]] : state0[address[6:3]];
     return '0;
+  endfunction
+
+  // FILL REQUEST CHECK
+  // A slice misses one quad at a time in the order that its quads were accepted.
+  function automatic string ref_fill_request(logic [25:0] tile);
+    int slice;
+    logic [25:0] expected;
+    slice = tile_slice(tile);
+    if (fills_expected[slice].size() == 0)
+      return $sformatf("fill request for tile %07h, which no accepted quad missed on", tile);
+    expected = fills_expected[slice].pop_front();
+    if (expected != tile)
+      return $sformatf("fill request for tile %07h where slice %0d should ask for tile %07h", tile, slice, expected);
+    return "";
   endfunction
 
   // EVICTION CHECK

@@ -30,18 +30,44 @@ module rop_checker
 
   bit     armed = 1'b0;              // set by the bench once the power-up reset has acted
   longint samples_accepted = 0;
+  longint quads_accepted = 0;        // quads with a covered sample
+
+  // TABLE WRITE WATCH
+  // While armed, a quad taken by a port that has closed since the request rose is
+  // taken after the ports reopened, so it blends with the value being written.
+  bit          watch_armed = 1'b0;
+  logic [11:0] watch_address;
+  logic [31:0] watch_data;
+  bit          watch_closed[2];
+
+  function automatic void watch_table(logic [11:0] address, logic [31:0] data);
+    watch_armed = 1'b1;
+    watch_address = address;
+    watch_data = data;
+    watch_closed[0] = 1'b0;
+    watch_closed[1] = 1'b0;
+  endfunction
 
   // ACCEPTED QUADS
-  function automatic void take(logic [175:0] bits);
+  function automatic void take(int port, logic [175:0] bits);
     quad_t quad;
     quad = quad_t'(bits);
+    if (watch_armed && watch_closed[port]) begin
+      ref_register_write(watch_address, watch_data);
+      watch_armed = 1'b0;
+    end
     samples_accepted += $countones(quad.coverage);
+    quads_accepted += longint'(quad.coverage != '0);
     ref_quad(quad);
   endfunction
 
   always @(posedge clk) begin
-    if (sx0_valid && sx0_ready) take(sx0_quad);
-    if (sx1_valid && sx1_ready) take(sx1_quad);
+    if (sx0_valid && sx0_ready) take(0, sx0_quad);
+    if (sx1_valid && sx1_ready) take(1, sx1_quad);
+    if (watch_armed && rp_req) begin
+      if (!sx0_ready) watch_closed[0] = 1'b1;
+      if (!sx1_ready) watch_closed[1] = 1'b1;
+    end
   end
 
   // CORE RESET AT THE PORTS

@@ -21,6 +21,11 @@ module rop_reg_driver (
   logic [31:0] last_rdata = '0;
   real         last_wait_ns = 0.0;  // from the request at the pin to the acknowledge seen
   bit          skew_inputs = 1'b0;  // each input arrives anywhere within the 4 ns input delay
+  bit          fixed_delays = 1'b0; // each input arrives at its own delay below, after decoys
+  real         request_delay = 1.0;
+  real         write_delay = 1.0;
+  real         address_delay = 1.0;
+  real         data_delay = 1.0;
 
   initial begin
     rp_req = 1'b0;
@@ -40,6 +45,7 @@ module rop_reg_driver (
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data, input bit at_edge);
     int waited;
     real request_time;
+    real delay[4];
     last_outcome = TIMED_OUT;
     last_rdata = '0;
     waited = 0;
@@ -48,23 +54,38 @@ module rop_reg_driver (
       @(posedge reg_clk);
       waited++;
     end
-    if (skew_inputs) begin
+
+    // Decoys a cycle ahead: the write bit inverted, the address of the neighbouring
+    // entry and the data inverted, so that a sample taken too early shows
+    if (fixed_delays) begin
+      #(DRIVE_DELAY);
+      rp_write = !write;
+      rp_addr = address ^ 12'h008;
+      rp_wdata = ~data;
+      @(posedge reg_clk);
+    end
+
+    if (fixed_delays || skew_inputs) begin
+      delay[0] = fixed_delays ? request_delay : input_delay();
+      delay[1] = fixed_delays ? write_delay : input_delay();
+      delay[2] = fixed_delays ? address_delay : input_delay();
+      delay[3] = fixed_delays ? data_delay : input_delay();
       fork
         begin
-          #(input_delay());
+          #(delay[0]);
           rp_req = 1'b1;
           request_time = $realtime;
         end
         begin
-          #(input_delay());
+          #(delay[1]);
           rp_write = write;
         end
         begin
-          #(input_delay());
+          #(delay[2]);
           rp_addr = address;
         end
         begin
-          #(input_delay());
+          #(delay[3]);
           rp_wdata = data;
         end
       join

@@ -4,6 +4,7 @@ module rop_tb;
   import rop_tb_pkg::*;
 
   localparam int CORE_RESET_CLOCKS = 24;
+  localparam int LINK_FALL_CLOCKS = 3;    // edges that sample rst_n low before both links are down
   localparam int REG_RESET_CYCLES = 4;
   localparam int WATCHDOG_CLOCKS = 400000;
   localparam real RESET_DELAY = 0.1;  // ns after the edge, so that the next edge is the first to sample it
@@ -306,6 +307,23 @@ module rop_tb;
     return port == 0 ? u_sx0.pending() : u_sx1.pending();
   endfunction
 
+  function automatic logic [8:0] tile_id(logic [25:0] tile);
+    return {3'(tile_slice(tile)), 6'(tile_index(tile))};
+  endfunction
+
+  // A quad that covers every sample of one pixel, at place {y[1:0], x[1:0]} of its tile.
+  function automatic quad_t one_pixel_quad(logic [25:0] tile, int place, int entry, logic [31:0] color);
+    logic [3:0][31:0] colors;
+    logic [3:0][3:0] coverage;
+    int pixel;
+    pixel = {place[2], place[0]};
+    colors = '0;
+    coverage = '0;
+    colors[pixel] = color;
+    coverage[pixel] = 4'hF;
+    return make_quad(tile, {place[3], place[1]}, colors, coverage, entry);
+  endfunction
+
   // A tile's four quads go back to back to one port, and the ports take alternate tiles.
   function automatic void push_tile(int port, logic [25:0] tile);
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
@@ -416,17 +434,29 @@ module rop_tb;
   bit          state_unknown[STATES][2];
   logic [31:0] state_candidate[STATES][2][2];
 
+  bit          access_at_edge;
+
+  // One process carries out every access, because the simulator copies a task into
+  // each place that calls it, and the bench calls this one from many places.
   task automatic access(bit write, logic [11:0] address, logic [31:0] data, bit at_edge = 1'b0);
-    access_active = 1'b1;
     access_write = write;
     access_address = address;
     access_data = data;
-    u_reg.access(write, address, data, at_edge);
-    access_outcome = u_reg.last_outcome;
-    read_data = u_reg.last_rdata;
-    if (access_outcome == ACKED && write) ref_register_write(address, data);
-    access_active = 1'b0;
+    access_at_edge = at_edge;
+    access_active = 1'b1;
+    wait (!access_active);
   endtask
+
+  initial begin
+    forever begin
+      wait (access_active);
+      u_reg.access(access_write, access_address, access_data, access_at_edge);
+      access_outcome = u_reg.last_outcome;
+      read_data = u_reg.last_rdata;
+      if (access_outcome == ACKED && access_write) ref_register_write(access_address, access_data);
+      access_active = 1'b0;
+    end
+  end
 
   task automatic write_register(logic [11:0] address, logic [31:0] data);
     access(1'b1, address, data);
@@ -605,13 +635,14 @@ module rop_tb;
         reg_rst_n = 1'b1;
       end
       begin
-        repeat (CORE_RESET_CLOCKS) @(posedge clk);
+        repeat (LINK_FALL_CLOCKS + 1) @(posedge clk);
+        u_l2.armed = 1'b1;
+        repeat (CORE_RESET_CLOCKS - LINK_FALL_CLOCKS - 1) @(posedge clk);
         #(RESET_DELAY);
         rst_n = 1'b1;
       end
     join
     u_checker.armed = 1'b1;
-    u_l2.armed = 1'b1;
   endtask
 
   // END OF TEST
@@ -758,6 +789,64 @@ module rop_tb;
     final_checks();
   endtask
 
+  // TEST: ONE-PIXEL QUADS
+  // One-pixel quads for one slice at a time, from port 0, over four resident tiles of
+  // one color a pixel. The places cycle through the four banks, so neither the bank
+  // rule nor the scoreboard holds issue, and the slice takes one quad a clock. The rate
+  // is then set by the seven quad credits over the credit loop, which takes 7 clocks
+  // for column 0 and two more for each column further east. It is held to that figure
+  // from both sides, since a faster slice means a stage missing from its loop.
+  localparam int SINGLES_SETTLE = 100;
+  localparam int SINGLES_WINDOW = 1000;
+  localparam int SINGLES_TILES = 4;
+  localparam int QUAD_CREDITS = 7;
+  localparam real SINGLES_TOLERANCE = 0.02;
+
+  task automatic test_singles();
+    logic [25:0] tiles[SINGLES_TILES];
+    int bank_order[16] = '{0, 1, 4, 5, 2, 3, 6, 7, 8, 9, 12, 13, 10, 11, 14, 15};
+    longint start_quads;
+    longint start_cycle;
+    real rate;
+    real loop_rate;
+    int sent;
+    l2_ideal();
+    tile_state = 0;
+    tile_coverage = 4'hF;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int number = 0; number < SINGLES_TILES; number++) begin
+        tiles[number] = make_tile(slice, 10 + number, 240);
+        push_tile(number % 2, tiles[number]);
+      end
+      wait_drivers_idle();
+      wait_fills_done();
+
+      sent = 0;
+      start_quads = 0;
+      start_cycle = 0;
+      while (cycle - start_cycle < SINGLES_WINDOW || start_cycle == 0) begin
+        while (pending(0) < 8) begin
+          push(0, one_pixel_quad(tiles[(sent / 16) % SINGLES_TILES], bank_order[sent % 16], 0, random_color()), 0);
+          sent++;
+        end
+        @(posedge clk);
+        if (sent > SINGLES_SETTLE && start_cycle == 0) begin
+          start_quads = u_checker.quads_accepted;
+          start_cycle = cycle;
+        end
+      end
+      rate = real'(u_checker.quads_accepted - start_quads) / real'(cycle - start_cycle);
+      loop_rate = real'(QUAD_CREDITS) / real'(QUAD_CREDITS + 2 * (slice % 4));
+      if (loop_rate > 1.0) loop_rate = 1.0;
+      $display("slice %0d: %.3f one-pixel quads a clock, credit loop %.3f", slice, rate, loop_rate);
+      if (rate < (1.0 - SINGLES_TOLERANCE) * loop_rate || rate > (1.0 + SINGLES_TOLERANCE) * loop_rate)
+        error($sformatf("slice %0d took %.3f one-pixel quads a clock where its credit loop gives %.3f",
+                        slice, rate, loop_rate));
+      wait_drivers_idle();
+    end
+    final_checks();
+  endtask
+
   // TEST: BLEND MODES
   // Each batch rewrites all 16 entries. Every factor field takes each of its 16 codes once a
   // batch, the color equation walks all 16 codes, and the alpha equation also takes 8 to 15.
@@ -804,7 +893,10 @@ module rop_tb;
     bit long_latency;
     long_latency = seed % 2 == 0;
     l2_random(40, long_latency ? 20 : 5, long_latency ? 40 : 12);
-    if (long_latency) u_l2.latency_min = 20;
+    if (long_latency) begin
+      u_l2.latency_min = 20;
+      u_l2.visible_delay_max = 30;
+    end
     write_random_states(30);
 
     // Full-rate tile traffic in which some tiles miss, so that fill beats meet a busy pipeline
@@ -837,6 +929,109 @@ module rop_tb;
       if (step == 4) make_pool(3, 4, 60);
     end
     final_checks();
+  endtask
+
+  // FILL BEATS UNDER P7 WRITES
+  // Five quads on one pixel hold the queue head on the scoreboard, so that six one-pixel
+  // quads at place 0 of six resident tiles wait behind them and then issue back to
+  // back, and P7 writes bank 0 for six clocks. The miss of a new tile comes last. The L2
+  // holds that fill and one for another slice, then plays the nine beats one a clock
+  // from a start swept past those writes, once in a run and once interleaved.
+  localparam int SWEEP_CLOCKS = 24;
+  localparam int HOLD_QUADS = 5;
+
+  task automatic fill_under_writes();
+    logic [25:0] resident[6];
+    logic [25:0] held;
+    logic [25:0] filled;
+    logic [25:0] other;
+    int slice;
+    int other_slice;
+    int offset;
+    int waited;
+
+    command(2'b11);
+    l2_ideal();
+    slice = random_range(0, SLICES - 1);
+    other_slice = (slice + random_range(1, SLICES - 1)) % SLICES;
+    held = make_tile(slice, 6, 160);
+    for (int count = 0; count < 6; count++) begin
+      resident[count] = make_tile(slice, count, 160);
+      push(0, random_quad(resident[count], 0, 0, 4'hF, 1'b0), 0);
+    end
+    push(0, random_quad(held, 0, 0, 4'hF, 1'b0), 0);
+    wait_drivers_idle();
+    wait_fills_done();
+
+    for (int step = 0; step < 2 * SWEEP_CLOCKS; step++) begin
+      offset = 1 + step % SWEEP_CLOCKS;
+      filled = make_tile(slice, 8 + step, 161);
+      other = make_tile(other_slice, 8 + step, 161);
+      u_l2.hold_responses = 1'b1;
+      push(1, one_pixel_quad(other, 0, 1, random_color()), 0);
+      for (int count = 0; count < HOLD_QUADS; count++) push(0, one_pixel_quad(held, 1, 1, random_color()), 0);
+      for (int count = 0; count < 6; count++) push(0, one_pixel_quad(resident[count], 0, 1, random_color()), 0);
+      push(0, one_pixel_quad(filled, 0, 1, random_color()), 0);
+
+      waited = 0;
+      while (!(u_l2.holds_response(tile_id(filled)) && u_l2.holds_response(tile_id(other))) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 2000) begin
+        error($sformatf("fill requests of sweep step %0d never arrived", step));
+      end else begin
+        if (step < SWEEP_CLOCKS) begin
+          u_l2.script_fill(tile_id(filled), BEATS);
+          u_l2.script_fill(tile_id(other), BEATS);
+        end else begin
+          for (int beat = 0; beat < BEATS; beat++) begin
+            u_l2.script_fill(tile_id(filled), 1);
+            u_l2.script_fill(tile_id(other), 1);
+          end
+        end
+        u_l2.script_start = u_l2.request_clock(tile_id(filled)) + offset;
+        while (!u_l2.script_done()) @(posedge clk);
+      end
+      u_l2.hold_responses = 1'b0;
+      wait_drivers_idle();
+      wait_fills_done();
+      command(2'b01);
+    end
+  endtask
+
+  // SCOREBOARD STAGES
+  // Two fragments to one pixel of a resident tile, the second sent 0 to 9 clocks after
+  // the first, meet the first in every stage from P1 to P7, in every slice. In the
+  // second half a pixel of four colors goes first and holds P3, so that the first
+  // fragment waits beside the banks. An additive blend shows a fragment that read early.
+  task automatic scoreboard_stages();
+    logic [25:0] tile;
+    logic [3:0][31:0] colors;
+    logic [3:0][3:0] coverage;
+    write_state(5, state_word(1, 1, 1, 1, 0, 0), 32'h0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      tile = make_tile(slice, 61, 250);
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        push(0, make_quad(tile, quadrant, {4{32'h1010_1010}}, 16'hFFFF, 0), 0);
+      end
+      for (int sample = 0; sample < 4; sample++) begin
+        colors = {4{32'h0404_0404 * (sample + 1)}};
+        coverage = '0;
+        coverage[3] = 4'(1 << sample);
+        push(0, make_quad(tile, 3, colors, coverage, 0), 0);
+      end
+      wait_drivers_idle();
+      wait_fills_done();
+
+      for (int step = 0; step < 20; step++) begin
+        if (step >= 10) push(0, one_pixel_quad(tile, 15, 5, 32'h0101_0101 * random_range(1, 6)), 0);
+        push(0, one_pixel_quad(tile, step % 10, 5, 32'h0101_0101 * random_range(1, 6)), 0);
+        push(0, one_pixel_quad(tile, step % 10, 5, 32'h0101_0101 * random_range(1, 6)), step % 10);
+        wait_drivers_idle();
+        clocks(12);
+      end
+    end
   endtask
 
   // TEST: SAME-PIXEL HAZARDS
@@ -919,13 +1114,19 @@ module rop_tb;
       wait_drivers_idle();
       wait_fills_done();
     end
+    scoreboard_stages();
+    fill_under_writes();
     states_allowed = 16'hFFFF;
     final_checks();
   endtask
 
   // TEST: CREDIT STARVATION
+  // Evict beats reach the tile store only some clocks after they arrive, and their
+  // credits wait for that, so a fill request that overtakes a write-back reads stale data.
   task automatic test_starve();
     l2_random(40, 10, 30);
+    u_l2.visible_delay_min = 1;
+    u_l2.visible_delay_max = 40;
     write_random_states(20);
     make_pool(2, 4, 120);
     generator = GEN_RANDOM;
@@ -936,7 +1137,50 @@ module rop_tb;
     end
     u_l2.hold_request_credits = 1'b0;
     u_l2.hold_evict_credits = 1'b0;
+    stop_traffic();
+    refill_after_evict();
     final_checks();
+  endtask
+
+  // A tile V is written back and touched again at once, so its fill request follows
+  // the write-back as closely as the block allows, and the fill must return the evicted
+  // data. V leaves by a quad to another tile W on its line, by a flush with invalidate,
+  // by an eviction followed by a flush, or by a flush and a separate invalidate.
+  task automatic refill_after_evict();
+    logic [25:0] evicted[SLICES];
+    logic [25:0] rival[SLICES];
+    l2_random(1, 0, 4);
+    u_l2.visible_delay_min = 10;
+    u_l2.visible_delay_max = 40;
+    for (int round = 0; round < 4; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        evicted[slice] = make_tile(slice, 32 + round, 230);
+        rival[slice] = make_tile(slice, 32 + round, 231);
+        push(slice % 2, random_quad(evicted[slice], random_range(0, 3), random_range(0, 15), 4'hF, 1'b0), 0);
+      end
+      wait_drivers_idle();
+      wait_fills_done();
+      if (round == 0 || round == 2) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          push(slice % 2, random_quad(rival[slice], random_range(0, 3), random_range(0, 15), 4'hF, 1'b0), 0);
+          if (round == 0) push(slice % 2, random_quad(evicted[slice], random_range(0, 3), random_range(0, 15), 4'hF, 1'b0), 0);
+        end
+        wait_drivers_idle();
+      end
+      if (round == 1) command(2'b11);
+      if (round == 2) command(2'b01);
+      if (round == 3) begin
+        command(2'b01);
+        command(2'b10);
+      end
+      if (round != 0) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          push(slice % 2, random_quad(evicted[slice], random_range(0, 3), random_range(0, 15), 4'hF, 1'b0), 0);
+        end
+      end
+      wait_drivers_idle();
+      wait_fills_done();
+    end
   endtask
 
   // TEST: TABLE WRITES AND COMMANDS
@@ -965,8 +1209,97 @@ module rop_tb;
       endcase
     end
     check_all_states();
+    stop_traffic();
+    u_reg.skew_inputs = 1'b0;
+    late_register_inputs();
+    table_write_race();
+    check_all_states();
     final_checks();
   endtask
+
+  // The request rises just after a reg_clk edge and the write bit, address or data
+  // just under the 4 ns input delay after it, with decoys before. The request start
+  // steps across a whole clk period, so that it is seen in every phase of clk.
+  localparam real LATE_INPUT_NS = 3.999;
+
+  task automatic late_register_inputs();
+    int entry;
+    int word;
+    logic [31:0] data;
+    u_reg.fixed_delays = 1'b1;
+    for (int step = 0; step < 48; step++) begin
+      u_reg.request_delay = 0.001 + 0.025 * real'(step);
+      u_reg.write_delay = step % 4 == 1 ? u_reg.request_delay : LATE_INPUT_NS;
+      u_reg.address_delay = step % 4 == 2 ? u_reg.request_delay : LATE_INPUT_NS;
+      u_reg.data_delay = step % 4 == 3 ? u_reg.request_delay : LATE_INPUT_NS;
+      entry = random_range(0, 15);
+      word = step % 2;
+      data = random_word();
+      write_register(state_address(entry, word), data);
+      check_register(state_address(entry, word), ref_register_read(state_address(entry, word)));
+      check_register(state_address(entry ^ 1, word), ref_register_read(state_address(entry ^ 1, word)));
+    end
+    u_reg.fixed_delays = 1'b0;
+  endtask
+
+  // On an idle block, a quad for column 3 is taken at a clock swept around a write of
+  // its entry, so that some are still on the spine when the drain starts. Taken before
+  // the ports close, it blends with the old value, and taken after they reopen, with
+  // the new one. A quad sent after the acknowledge uses the new value. Each step uses
+  // its own resident tile, and the two values alternate between replace and a blend
+  // to zero, which differ on every color.
+  localparam int RACE_FIRST = -8;
+  localparam int RACE_LAST = 40;
+  localparam int RACE_ENTRY = 6;
+
+  task automatic table_write_race();
+    logic [25:0] tile[$];
+    logic [31:0] value;
+    int step;
+    int before_close;
+    l2_ideal();
+    before_close = 0;
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+      tile.push_back(make_tile(3, offset - RACE_FIRST, 220));
+      push(1, random_quad(tile[$], 3, 0, 4'hF, 1'b0), 0);
+    end
+    wait_drivers_idle();
+    wait_fills_done();
+    write_register(state_address(RACE_ENTRY, 0), STATE0_RESET);
+    write_register(state_address(RACE_ENTRY, 1), 32'h0);
+
+    step = 0;
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+      value = step % 2 == 0 ? state_word(0, 0, 0, 0, 0, 0) : STATE0_RESET;
+      clocks(30);
+      u_checker.watch_table(state_address(RACE_ENTRY, 0), value);
+      if (offset < 0) begin
+        push(offset % 2 == 0 ? 0 : 1, race_quad(tile[step], 0), 0);
+        clocks(-offset);
+        start_access(1'b1, state_address(RACE_ENTRY, 0), value);
+      end else begin
+        start_access(1'b1, state_address(RACE_ENTRY, 0), value);
+        clocks(offset);
+        push(offset % 2 == 0 ? 0 : 1, race_quad(tile[step], 0), 0);
+      end
+      wait_access_done();
+      if (access_outcome != ACKED) error($sformatf("table write of race step %0d not acknowledged", offset));
+      before_close += int'(u_checker.watch_armed);
+      u_checker.watch_armed = 1'b0;
+      wait_drivers_idle();
+      push(offset % 2 == 0 ? 1 : 0, race_quad(tile[step], 1), 0);
+      wait_drivers_idle();
+      step++;
+    end
+    $display("table write race: %0d of %0d quads taken before the ports closed", before_close, step);
+    command(2'b01);
+  endtask
+
+  function automatic quad_t race_quad(logic [25:0] tile, int quadrant);
+    logic [3:0][31:0] colors;
+    for (int pixel = 0; pixel < 4; pixel++) colors[pixel] = random_word() | 32'h0101_0101;
+    return make_quad(tile, quadrant, colors, 16'hFFFF, RACE_ENTRY);
+  endfunction
 
   // TEST: RESETS
   task automatic start_access(bit write, logic [11:0] address, logic [31:0] data);
@@ -1118,6 +1451,59 @@ module rop_tb;
       $display("reset sweep %0d: %0d start clocks", kind, length);
     end
     final_checks();
+    flush_cut_by_register_reset();
+    partial_table_after_reset();
+    final_checks();
+  endtask
+
+  // A flush whose drain has started runs on through a register reset. A table write
+  // sent at once waits for it, and the flush still writes back every dirty line.
+  task automatic flush_cut_by_register_reset();
+    int waited;
+    int entry;
+    logic [31:0] word;
+    l2_random(10, 0, 6);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int count = 0; count < 3; count++) begin
+        push(slice % 2, random_quad(make_tile(slice, 50 + count, 170), random_range(0, 3), 0, 4'hF, 1'b0), 0);
+      end
+    end
+    wait_drivers_idle();
+    wait_fills_done();
+    u_l2.hold_evict_credits = 1'b1;
+    ref_command(2'b01);
+    start_access(1'b1, ADDR_COMMAND, 32'h1);
+    waited = 0;
+    while (sx0_ready && sx1_ready && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000) error("the quad ports never closed for the flush");
+    register_reset();
+    entry = random_range(0, 15);
+    word = random_word();
+    fork
+      begin
+        clocks(300);
+        u_l2.hold_evict_credits = 1'b0;
+      end
+      write_register(state_address(entry, 1), word);
+    join
+    if (pending_evicts() != 0) error($sformatf("%0d evicts of the cut flush never arrived", pending_evicts()));
+    check_state(entry);
+    check_register(ADDR_STATUS, 32'h0000_000C);
+  endtask
+
+  // After a core reset each word reads its reset value until it is written, so
+  // entries with only one word written, beside entries with none, read back exactly.
+  task automatic partial_table_after_reset();
+    core_reset();
+    check_all_states();
+    write_register(state_address(2, 1), random_word() | 32'h1);
+    write_register(state_address(9, 1), random_word() | 32'h1);
+    write_register(state_address(4, 0), random_word() | 32'h1);
+    write_register(state_address(13, 0), random_word() | 32'h1);
+    check_all_states();
   endtask
 
   // TEST: CORNER CASES
@@ -1129,12 +1515,14 @@ module rop_tb;
     int slice;
     bit clean;
 
-    // Misses on all 64 lines of one slice right after power-up, then evicts of all of them
+    // Misses on all 64 lines of every slice right after power-up, then twice more with
+    // another tile on each line, so that every line is replaced twice
     l2_random(10, 0, 6);
-    slice = random_range(0, SLICES - 1);
     for (int tag = 1; tag <= 3; tag++) begin
       for (int line = 0; line < LINES; line++) begin
-        push(line % 2, random_quad(make_tile(slice, line, tag % 2 + 1), random_range(0, 3), 0, 4'hF, 1'b0), 0);
+        for (slice = 0; slice < SLICES; slice++) begin
+          push(slice % 2, random_quad(make_tile(slice, line, tag % 2 + 1), random_range(0, 3), 0, 4'hF, 1'b0), 0);
+        end
       end
     end
     wait_drivers_idle();
@@ -1207,30 +1595,177 @@ module rop_tb;
     u_l2.send_stray(9'h003, 2);
     clocks(100);
     check_register(ADDR_DROPPED, dropped_expected());
+    stray_beats_after_fills();
+    replace_with_pixels_in_flight();
     check_all_states();
     final_checks();
   endtask
 
+  // Beats under the id of a fill that has closed, and beats for another line of a
+  // slice or for another slice while a fill is open, are dropped and counted too.
+  task automatic stray_beats_after_fills();
+    logic [25:0] first;
+    logic [25:0] second;
+    int waited;
+    l2_ideal();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      first = make_tile(slice, 16 + slice % 4, 200);
+      second = make_tile(slice, 24 + slice % 4, 200);
+      push(slice % 2, random_quad(first, random_range(0, 3), 0, 4'hF, 1'b0), 0);
+      wait_drivers_idle();
+      wait_fills_done();
+      u_l2.send_stray(tile_id(first), 3 + slice % 4);
+      clocks(40);
+      check_register(ADDR_DROPPED, dropped_expected());
+
+      u_l2.hold_responses = 1'b1;
+      push(slice % 2, random_quad(second, random_range(0, 3), 0, 4'hF, 1'b0), 0);
+      waited = 0;
+      while (!u_l2.holds_response(tile_id(second)) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 1000) error("fill request for the stray-beat case never arrived");
+      u_l2.script_stray(tile_id(first), 0);
+      u_l2.script_fill(tile_id(second), 4);
+      u_l2.script_stray(tile_id(first), 4);
+      u_l2.script_stray({3'(slice ^ 1), 6'(tile_index(second))}, 5);
+      u_l2.script_fill(tile_id(second), BEATS - 4);
+      u_l2.script_start = u_l2.clocks + 2;
+      while (!u_l2.script_done()) @(posedge clk);
+      u_l2.hold_responses = 1'b0;
+      wait_fills_done();
+      u_l2.send_stray(tile_id(second), 2);
+      clocks(40);
+      check_register(ADDR_DROPPED, dropped_expected());
+    end
+  endtask
+
+  // Three quads on one quad of a resident, dirty tile keep its pixels in flight on the
+  // scoreboard, and a quad for another tile on the same line follows at once. The line
+  // is replaced only after they are written, so the evicted tile holds all three. Every
+  // slice at once, then back to the first tile.
+  task automatic replace_with_pixels_in_flight();
+    logic [25:0] first[SLICES];
+    logic [25:0] second[SLICES];
+    write_state(14, STATE0_RESET, 32'h0);
+    l2_random(10, 0, 6);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      first[slice] = make_tile(slice, 40 + slice, 210);
+      second[slice] = make_tile(slice, 40 + slice, 211);
+      push(slice % 2, random_quad(first[slice], 0, 14, 4'hF, 1'b0), 0);
+    end
+    wait_drivers_idle();
+    wait_fills_done();
+    for (int round = 0; round < 2; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int count = 0; count < 3; count++) begin
+          push(slice % 2, random_quad(round == 0 ? first[slice] : second[slice], 1, 14, 4'hF, 1'b0), 0);
+        end
+        push(slice % 2, random_quad(round == 0 ? second[slice] : first[slice], 2, 14, 4'hF, 1'b0), 0);
+      end
+      wait_drivers_idle();
+      wait_fills_done();
+    end
+  endtask
+
   // MAIN
+  bit powered = 1'b0;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_seed(seed);
     $display("test %s, seed %0d", test_name, seed);
+    if (!(test_name inside {"workload", "modes", "random", "newtiles", "singles", "hazards", "starve", "state",
+                            "resets", "corners"})) begin
+      error($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "modes":    test_modes();
-      "random":   test_random();
-      "newtiles": test_newtiles();
-      "hazards":  test_hazards();
-      "starve":   test_starve();
-      "state":    test_state();
-      "resets":   test_resets();
-      "corners":  test_corners();
-      default:    error($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    powered = 1'b1;
+  end
+
+  // Each test runs in a process of its own. The simulator copies every task into its
+  // callers, and one process that held all tests took many minutes to compile.
+  initial begin
+    wait (powered);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "modes") begin
+      test_modes();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "newtiles") begin
+      test_newtiles();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "singles") begin
+      test_singles();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "hazards") begin
+      test_hazards();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "starve") begin
+      test_starve();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "state") begin
+      test_state();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "corners") begin
+      test_corners();
+      finish_run();
+    end
   end
 
 endmodule
