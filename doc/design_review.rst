@@ -9,7 +9,7 @@ R13 came from the first reading, and R14 to R17 from a second reading of the
 fixed plan. The fixes are given as built.
 
 Runs written as ``+test=name`` belong to the top-level bench, and all ten of
-its runs pass on the committed RTL. The channel and pipeline models are the
+its eleven runs pass on the committed RTL. The channel and pipeline models are the
 Murphi models of *Protocol models*, and both finish without an error. Layout
 runs are named as in the run table in runs/. A check marked "not yet run" has
 no result.
@@ -218,4 +218,6 @@ tile.
        acknowledges only once all of its credits are back.
      - Channel model (data of a refill, and the ``request_before_done``
        variant). ``+test=random`` and ``+test=starve`` with an L2 model that
-       stores each beat on arrival and returns credits late.
+       makes each evict beat visible 1 to 40 clocks after it arrives, returns
+       its credit only then, and asserts that no fill request comes for a
+       tile with a beat not yet visible.

@@ -200,7 +200,8 @@ Fill. The L2 answers each request with nine beats, in beat order, under the
 request's id. Beats of different responses may interleave, and responses may
 come in any order and after any delay. Each slice has at most one fill open. A
 beat whose id names no open fill is dropped and counted in
-``DROPPED_FILL_BEATS``.
+``DROPPED_FILL_BEATS``. A beat numbered 9 to 15 under the id of an open fill
+is ignored and not counted.
 
 Evict. A tile is written back as beats 0 to 8 in order, each carrying the tile
 address. Beats of different tiles may interleave. A slice that evicts a tile

@@ -995,6 +995,10 @@ run. The runs are:
      - a stream of tiles touched once each, with an L2 that answers at once
      - ``FIGURE new_tile_samples_per_clock`` is recorded against the bound of
        about 7.1, with no pass bar
+   * - ``+test=singles``
+     - one-pixel quads aimed at one slice at a time, every slice in turn
+     - each slice takes 7/(7 + 2c) quads a clock within 2%, c its column, as
+       its seven credits and its credit loop allow
    * - ``+test=hazards``
      - fragments to one pixel from both ports in one clock and from one port
        back to back, with order-dependent blends, evicts of the hazard tile,
@@ -1026,7 +1030,7 @@ run. The runs are:
      - all tiles and reads match the model, commands on a clean block finish
        within their bound, ``DROPPED_FILL_BEATS`` counts the stray beats
 
-All ten runs pass on the committed RTL and bench, with the figures given
+All eleven runs pass on the committed RTL and bench, with the figures given
 under Throughput.
 
 The tag and ordering rules and the fill and evict protocol are model-checked
