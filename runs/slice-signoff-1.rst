@@ -62,3 +62,15 @@ lvs, crossings, parasitics, slack in both modes at SS, TT and FF, corners,
 bench, power, coverage, exceptions, constrained, sdc, rtl (300 of 28,028
 points on random cycles), macros, drc and mutants. The survivors of the
 slice's own draw (numbers 3, 17, 27, 104 and 111) have no better test yet.
+
+Gate-level runs again
+---------------------
+
+Once the bench's L2 model judged outputs only after the reset had acted
+(commit 2e87186), ``--only gatesim`` on the same netlists passed::
+
+   FAIL  gatesim      22 of 23 items passed, 427 s
+           fail pending/*: nothing fails under the pending row rop_slice:gatesim: remove the row
+
+Every run passed on the synthesized and the final netlist from three random
+starts and from all ones, and the pending row was removed.

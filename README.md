@@ -55,8 +55,7 @@ placement with timing met at global placement (slice +55 ps, top +3.8 ps; CI
 flow of commit e1d8abf). The slice has been routed and signed off once with
 setup and hold met.
 
-Open, each with its row in `signoff/pending`: the gate-level runs, which the
-bench judges before the reset has acted; two router markers, the IR drop, one
+Open, each with its row in `signoff/pending`: two router markers, the IR drop, one
 clock slew and the slew limits of repair buffers in the slice; a whole
 sign-off run of the top; flat timing; slice skew at 30.4 ps against 30 ps.
 Scan chains shift correctly through every chain of both levels
