@@ -22,8 +22,8 @@ have notes of their own in `doc/`. Runs that decided something are recorded in
 ## Status
 
 Figures come from the runs named in the last column, each recorded in
-`runs/`. Bench figures are from commit 908f21e and later (the RTL has not
-changed since). The slice's sign-off figures are from its first whole
+`runs/`. Bench figures are from the eleven runs of commit 2e87186 on the RTL of
+commit 908f21e, which has not changed since. The slice's sign-off figures are from its first whole
 `signoff run` (*First sign-off run of the slice*), on a layout made by the
 layout flow of the working tree after commit 908f21e; the top's layout
 figures are from the flow only.
@@ -45,6 +45,7 @@ figures are from the flow only.
 | top outline | two rows of four, channels 12 um at most, signals to M7 | 806 x 289 um, channels 10.37 um | top-route | met |
 | slice cells | estimate 26,000 (ceiling 52,000) | 28,013 with one blend lane | slice-lanes, slice-signoff-1 | met |
 | top cells | estimate 14,000 (ceiling 28,000) | 22,661 with the slice's timing view, 29,768 with the slice as a black box | synthesis | open (black-box count over the ceiling) |
+| gate-level simulation | every bench run on the synthesized and final netlists | passes, three random starts and all ones | slice-signoff-1 (second gatesim) | slice met |
 | coverage | 90% of lines and branches | 99.7% and 99.5% | slice-signoff-1 | met |
 | mutants | 85% of all, 70% of control | 90% and 90% | slice-signoff-1 | met, survivors listed |
 | DRC, LVS | clean | slice: 0 markers, LVS passes; top not run | slice-signoff-1 | slice met |
