@@ -58,7 +58,11 @@ setup and hold met.
 
 Open, each with its row in `signoff/pending`: two router markers, the IR drop, one
 clock slew and the slew limits of repair buffers in the slice; a whole
-sign-off run of the top; flat timing; slice skew at 30.4 ps against 30 ps.
+sign-off run of the top; flat timing; slice skew at 30.4 ps against 30 ps. Mutants pass their
+bars, but five survivors have no better test yet: 3, 17, 27 and 111 of the
+slice's draw (the busy term of the bank interface, the entry gate's test pin,
+a bit of the fill beat record) and 97 of the top's (fill beats numbered above
+8, which no port shows).
 Scan chains shift correctly through every chain of both levels
 (check-scan). The layout flow past placement (clock tree, routing, GDS and
 views) landed in commit 96efd2b, but the routed figures above come from runs
