@@ -27,7 +27,7 @@ $(BUILD)/%/flow.sdc: constraints/%.func.sdc
 # the stage before it has run.
 flow_env = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(BUILD)/$(1) CELL_LIST=$(CELL_LIST) \
 	CLOCK_TREE_LIST=$(CLOCK_TREE_LIST) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(BUILD)/$(1)/flow.sdc \
-	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
+	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) KLAYOUT=$(KLAYOUT)
 
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs

@@ -17,3 +17,5 @@ top-route-2,working tree after 9840709 with the layout flow uncommitted,rop_top,
 slice-pocket-repeaters-final,8da478b with the layout flow uncommitted,rop_slice,final,-0.006,-0.006,0.005,0,12,,749 pocket repeaters routed: 145 limit pins against 196 but setup missed and 10 more router markers; dropped
 top-route-3,8da478b with the layout flow uncommitted,rop_top,final,-0.051,-0.342,0.009,0,0,172997,views of slice-route-3; scan ports into column 2 and 3 slices miss; stock tree puts top registers about 170 ps after the slices' registers
 top-route-4,8da478b with the layout flow uncommitted,rop_top,final,0.023,0.0,0.008,0,0,172657,stock tree with 17 trim buffers at the slice clock pins: slice registers within 10 ps of the top's mean arrival; kept
+slice-repair-rounds,8da478b with the layout flow uncommitted,rop_slice,route,-0.528,-64.898,-0.019,0,6554,,two more slew and load repairs on global routes: 341 limit pins against 504 but the router did not converge (16588 then 6554 violations); stopped
+slice-pair-regions-gr,8da478b with the layout flow uncommitted,rop_slice,global route,-0.710,-32.690,-0.452,0,,,regions for the logic one bank pair alone feeds (896 cells a channel): 2883 limit pins and hold broken; dropped

@@ -62,3 +62,34 @@ sends 128 read bits through its band once and the path has a clock of its
 own. Until the RTL does that, the slice misses setup by about 0.95 ns on
 these paths, and the blend operand registers behind them (P3) miss by up to
 0.13 ns.
+
+After the RTL change
+--------------------
+
+With the P2 word registered per pair, the routed slice met setup (see *Slice
+routed end to end*), yet the placer still put the east pair's P2 registers in
+the centre, at the foot of the banks (``p2_pair_word[1]`` at x 81 to 108 um,
+y 0 to 6 um), so the bank words still ran round the inner bank before their
+register. We tried regions that hold every cell and register that one pair's
+banks alone reach (896 in each channel: the pair's word mux, P2, skid and
+evict registers) inside that pair's channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS at global route (ns)
+     - hold WNS at global route (ns)
+     - limit pins at global route
+   * - no regions
+     - -0.703
+     - +0.008
+     - 504
+   * - pair regions
+     - -0.710
+     - -0.452
+     - 2,883
+
+The channels then hold too much: 1,347 repair buffers went in and hold broke
+badly. We kept the slice without regions. The registers beside the banks
+remain a placement question for the floorplan.

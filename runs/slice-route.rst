@@ -139,5 +139,5 @@ Sign-off timing::
            fail slew/func/TT: 90.151 ps (at most 60), u_bank_interface.p2_pair_word[1][114]$_DFFE_PP_/CLK; 1 of 8953 pins over
    figures: period_ns=1.111 setup_slack_ns=0.018311 hold_slack_ns=0.007695
 
-The route stage took 531 s. The slew faults are the subject of *Slice
-repeaters at the pocket tops*. The one slow clock pin was not looked into.
+The route stage took 531 s. The slew faults are the subject of *Slice slew
+faults round the banks*. The one slow clock pin was not looked into.

@@ -44,7 +44,9 @@ their inputs. The channels beside the banks hold those buffers. The hold
 report on the SRAM pins at the fast corner is written after the tree as
 ``reports/clock_sram_hold.rpt``, with the state before repair beside it.
 
+On the routed slice the SRAM inputs hold by +20.9 ps at the fast corner
+after extraction, with none under zero (``reports/final_sram_hold.rpt``).
+
 Not checked: whether a dedicated clock buffer at each macro pin, fed from an
-upper tree level, would give a useful lead. It would need its own balancing
-against the port registers, and the buffer count above is already small
-against the 8,633 flops.
+upper tree level, would clock the SRAMs early enough to matter. It would need
+its own balancing against the port registers.

@@ -1,5 +1,5 @@
-Slice repeaters at the pocket tops
-==================================
+Slice slew faults round the banks
+=================================
 
 With the P2 word registered beside each pair, sign-off slack passed on the
 routed slice, but 187 pins stayed over the 320 ps slew limit at SS, and two
@@ -48,3 +48,33 @@ the channel tops where the repeaters stand. We kept the slice without them.
 The slew faults stay open. Two cures are not tried: rows for repeaters in the
 bands, which the floorplan keeps free, and a copy of the select and enable
 registers in each channel, which is an RTL change.
+
+Repair rounds on global routes
+------------------------------
+
+Legalising the repair's buffers sends some of their nets round a bank again,
+so we tried two more rounds of slew and load repair on new global routes
+before the detailed route. Each round put in about 400 buffers and made new
+faults about as fast as it mended old ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - limit pins at global route
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+   * - one repair
+     - 504
+     - -0.703
+     - -28.3
+     - +0.008
+   * - two more rounds
+     - 341
+     - -0.528
+     - -64.9
+     - -0.019
+
+The detailed router then started at 16,588 violations and stood at 6,554
+after eight minutes, so we stopped the run and went back to one repair.
