@@ -34,7 +34,7 @@ figures are from the flow only.
 | new tiles, touched once | about 7.1 samples per clock (bound, no limit) | 5.27 | bench `+test=newtiles` | recorded |
 | slice setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 1.111 ns, slack 0 or more | +0.018 ns, every mode | slice-signoff-1 | met on that layout |
 | slice hold at FF, 8 ps | slack 0 or more | +0.008 ns | slice-signoff-1 | met on that layout |
-| top setup and hold | as the slice | +0.030 ns and +0.007 ns by the flow (older slice views); -0.051 ns on the current views | top-route-2, top-route-3 | open, no sign-off run |
+| top setup and hold | as the slice | +0.023 ns and +0.008 ns by the flow on the current slice views, with clock trim at the slice pins | top-route-4 | open, no sign-off run |
 | flat timing across the hierarchy | slack 0 or more | -0.490 ns inside the slice, on views older than the pair read word | check-flat-timing | open |
 | cell list | no cell outside the approved list | slice final netlist and top final netlist pass | cell audit | met |
 | SLVT share | 35% per level at most | slice 7.0%, top 9.5% | cell audit | met |
