@@ -19,3 +19,8 @@ top-route-3,8da478b with the layout flow uncommitted,rop_top,final,-0.051,-0.342
 top-route-4,8da478b with the layout flow uncommitted,rop_top,final,0.023,0.0,0.008,0,0,172657,stock tree with 17 trim buffers at the slice clock pins: slice registers within 10 ps of the top's mean arrival; kept
 slice-repair-rounds,8da478b with the layout flow uncommitted,rop_slice,route,-0.528,-64.898,-0.019,0,6554,,two more slew and load repairs on global routes: 341 limit pins against 504 but the router did not converge (16588 then 6554 violations); stopped
 slice-pair-regions-gr,8da478b with the layout flow uncommitted,rop_slice,global route,-0.710,-32.690,-0.452,0,,,regions for the logic one bank pair alone feeds (896 cells a channel): 2883 limit pins and hold broken; dropped
+slice-lanes-1,slice RTL before 9840709 with blend pipe of 2882329,rop_slice,synthesis,,,,,,10110,LANES=1: 26728 cells; met by the synthesis estimate; kept
+slice-lanes-2,slice RTL before 9840709 with blend pipe of 2882329,rop_slice,synthesis,,,,,,10625,LANES=2: 31103 cells; met by the synthesis estimate; dropped
+slice-placement-ci,e1d8abf (RTL of 908f21e),rop_slice,global route,0.055,0.0,,0,,,CI flow from a clean checkout; bands 499 and 481 nets of 1545 tracks
+top-placement-ci,e1d8abf (RTL of 908f21e),rop_top,global route,0.0038,0.0,,0,,,CI flow from a clean checkout; slice abstract from its floorplan
+slice-signoff-1,RTL of 908f21e with the layout flow of the working tree,rop_slice,sign-off,0.018,0.0,0.0077,0,2,20407,whole signoff run: FAIL on routing ir clocks electrical record; gatesim passed after 2e87186
