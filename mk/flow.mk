@@ -18,11 +18,9 @@ SLICE_CORNERS := ss tt ff
 # The layout is timed with scan_en and test_mode left free, so that repair
 # sees the shift paths' hold as well as the functional paths. Sign-off holds
 # them by case analysis, one mode at a time.
-# A level's flow.sdc lines, if it has them, are for the layout alone.
-$(BUILD)/%/flow.sdc: constraints/%.func.sdc $(wildcard constraints/*.flow.sdc)
+$(BUILD)/%/flow.sdc: constraints/%.func.sdc
 	@mkdir -p $(@D)
 	sed '/set_case_analysis/d' $< > $@
-	if [ -f constraints/$*.flow.sdc ]; then cat constraints/$*.flow.sdc >> $@; fi
 
 # Every stage reads the database of the one before and writes its own, with a
 # DEF beside it. A stage runs again when its scripts change in content, or when
