@@ -1079,3 +1079,21 @@ slice's coverage and mutants.
 The four-state reset check runs on the RTL and on the final netlists of both
 levels. Sign-off runs per level on ``rop_slice`` and ``rop_top`` against the
 locked limits, and its results are kept in ``runs/signoff.csv``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1e6a237: the files under ``rtl/`` and the design
+description as they stand there. Both levels' recorded sign-off runs and
+layouts are built from it. A later change to the RTL needs a reason from a
+sign-off or project-check report, from a review finding, or from a failing
+bench run, and that reason goes into its commit message and into this section.
+
+The top's gate-level runs had stopped in their first clocks on assertions in
+the slice's RTL (the queue and RAM wrappers, the bank interface), which stands
+for the hardened slice in those runs. Those assertions are gated by the
+slice's synchronized reset, which in the first clocks after a random or
+all-ones start still holds the power-up value of the top's synchronizers. The
+bench, not the RTL, was changed: it turns the design's assertions off until
+the first core reset has been applied and released, since no state is defined
+before it.

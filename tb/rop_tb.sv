@@ -624,6 +624,12 @@ module rop_tb;
     reg_rst_n = 1'b1;
   endtask
 
+  // The design's own assertions count from the first core reset on. Before it, the
+  // slices' state and their reset synchronizers hold power-up values (random in the
+  // gate-level runs), and the slices' assertions, gated by the synchronized reset,
+  // would judge that state.
+  initial $assertoff(0, dut);
+
   task automatic power_up();
     ref_power_up();
     stray_base = 0;
@@ -642,6 +648,7 @@ module rop_tb;
         rst_n = 1'b1;
       end
     join
+    $asserton(0, dut);
     u_checker.armed = 1'b1;
   endtask
 
