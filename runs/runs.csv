@@ -31,3 +31,6 @@ slice-signoff-3,ebb1c5c on the layout of 98b8e4a (RTL of 1e6a237),rop_slice,sign
 top-route-6,a67aec7 on the slice views of slice-signoff-3,rop_top,final,0.0657,0.0,0.0160,0,0,,scan_in[0] budget on reg_clk; the slices' 32 scan inputs lost their budgets (found by the early sign-off); dropped
 top-route-7,d090d6c on the slice views of slice-signoff-3,rop_top,final,0.0605,0.0,0.0151,0,0,,every scan input budgeted again; layout of the recorded top run
 slice-foot-rows,5f32971,rop_slice,final,0.0104,0.0,0.0151,0,0,,rows under the closed channel feet removed: early sign-off of the placed slice passes; 0 limit pins and 0 router markers by the flow
+slice-tree-slew-54,ac0038d with the tree's slew target at 54 ps uncommitted,rop_slice,final,0.0018,0.0,0.0150,0,0,,tree built to 54 ps of slew as a margin: flow setup +1.8 ps against +10.4 ps; dropped
+slice-signoff-4,7c39c2c (RTL of 1e6a237),rop_slice,sign-off,0.0244,0.0,0.0125,0,0,20407,recorded whole run: SIGNOFF PASS; clock slew 54.4 ps at TT; port skew 25.3 ps; IR VDD 0.776% VSS 0.907%
+top-route-8,826c179 on the slice views of slice-signoff-4,rop_top,final,0.0040,0.0,0.0151,0,0,,top on the new slice views; layout of the second top record

@@ -5,18 +5,18 @@ rop_slice,bench_new_tile_samples_per_clock,5.269
 rop_slice,bench_samples_per_clock,32
 rop_slice,bench_window_end_ns,6656.6
 rop_slice,bench_window_start_ns,2212.6
-rop_slice,cell_area_um2,5946.88
+rop_slice,cell_area_um2,5918.94
 rop_slice,core_area_um2,20215.6
 rop_slice,die_area_um2,20407.3
 rop_slice,excepted_endpoints,0
 rop_slice,exceptions,4
-rop_slice,hold_slack_ns,0.013688
+rop_slice,hold_slack_ns,0.012455
 rop_slice,period_ns,1.111
-rop_slice,power_mw,42.0815
-rop_slice,setup_slack_ns,0.05134
+rop_slice,power_mw,42.1596
+rop_slice,setup_slack_ns,0.024412
 rop_slice,synth_cells,28013
-rop_slice,timed_endpoints,39368
-rop_slice,wire_length_um,442436
+rop_slice,timed_endpoints,39370
+rop_slice,wire_length_um,443372
 rop_top,bench_idle_end_ns,7564.2
 rop_top,bench_idle_start_ns,7008.7
 rop_top,bench_new_tile_samples_per_clock,5.269
