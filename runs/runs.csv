@@ -34,3 +34,4 @@ slice-foot-rows,5f32971,rop_slice,final,0.0104,0.0,0.0151,0,0,,rows under the cl
 slice-tree-slew-54,ac0038d with the tree's slew target at 54 ps uncommitted,rop_slice,final,0.0018,0.0,0.0150,0,0,,tree built to 54 ps of slew as a margin: flow setup +1.8 ps against +10.4 ps; dropped
 slice-signoff-4,7c39c2c (RTL of 1e6a237),rop_slice,sign-off,0.0244,0.0,0.0125,0,0,20407,recorded whole run: SIGNOFF PASS; clock slew 54.4 ps at TT; port skew 25.3 ps; IR VDD 0.776% VSS 0.907%
 top-route-8,826c179 on the slice views of slice-signoff-4,rop_top,final,0.0040,0.0,0.0151,0,0,,top on the new slice views; layout of the second top record
+top-signoff-2,1711be4 on the layout of top-route-8 (RTL of 1e6a237),rop_top,sign-off,0.0006,0.0,0.0116,0,0,225469,recorded whole run: SIGNOFF OPEN with 27 checks passing; power and ir stop on the locked SRAM power entries (tool rows)
