@@ -313,6 +313,75 @@ foreach column [lsort -integer [dict keys $registers]] {
 }
 detailed_placement
 
+# PORT REGISTER TRIM
+# Port budgets count from the mean clock arrival at the port registers, and
+# each may differ from it by 30 ps. The gates and leaves of the spine trees
+# give them two bands about 30 ps apart, so each clock driver whose port
+# registers sit more than the window before the mean gets a delay buffer at
+# its clock input. The mean moves with every pass.
+set port_clock_pins [dict create]
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in {clk reg_clk scan_en test_mode}} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set pins [sta::get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [sta::get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+}
+set trimmed 0
+for {set pass 0} {$pass < $trim_passes} {incr pass} {
+  set groups [dict create]
+  set arrivals {}
+  dict for {name pin} $port_clock_pins {
+    with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
+    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+      continue
+    }
+    set arrival [expr {($early + $late) / 2}]
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    dict lappend groups [get_full_name $driver] $arrival
+    lappend arrivals $arrival
+  }
+  set target [mean $arrivals]
+  set added 0
+  dict for {driver values} $groups {
+    if {[mean $values] >= $target - $trim_window} {
+      continue
+    }
+    set inst [$block findInst $driver]
+    if {$inst eq "NULL" || [string match clock_* $driver]} {
+      continue
+    }
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    lassign [pin_place [$inst findITerm $input]] x y
+    set_dont_touch [insert_buffer -load_pins [get_pins $driver/$input] -buffer_cell $pad_buffer \
+      -buffer_name clock_trim_$trimmed -net_name clock_trim_${trimmed}_net -location [list [microns $x] [microns $y]]]
+    incr trimmed
+    incr added
+  }
+  estimate_parasitics -placement
+  puts [format "clock: trim pass %d, port registers at a mean of %.1f ps, %d drivers delayed" $pass $target $added]
+  if {$added == 0} {
+    break
+  }
+}
+detailed_placement
+
 # PORT BUDGETS
 # The SDC is read again so that every port budget counts from the mean clock
 # arrival at the registers of the built tree.

@@ -71,3 +71,5 @@ set gate_tree_span 20              ;# half perimeter, in microns, of a clock gat
 set pad_buffer BUFx4_ASAP7_75t_R   ;# delay in front of each column's spine tree, from the clock-tree list
 set max_pad_buffers 24
 set balance_tolerance 10           ;# ps that spine registers may come after the slices' registers
+set trim_window 12                 ;# ps before the port registers' mean that earns a driver a delay buffer
+set trim_passes 2
