@@ -8,9 +8,10 @@
 # checks worse are taken back.
 proc repair_on_extracted_wires {args} {
   global platform_dir
-  set options [dict merge {-hold_margin 0 -route_time_limit 900 -rounds 1 -any_gain 0 -slew_margin {} \
-    -cap_margin {}} $args]
-  set command [list repair_routed_timing -setup_margin 0 -hold_margin [dict get $options -hold_margin] \
+  set options [dict merge {-setup_margin 0 -hold_margin 0 -route_time_limit 900 -rounds 1 -any_gain 0 \
+    -slew_margin {} -cap_margin {}} $args]
+  set command [list repair_routed_timing -setup_margin [dict get $options -setup_margin] \
+    -hold_margin [dict get $options -hold_margin] \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -droute_time_limit [dict get $options -route_time_limit]]]
   if {[dict get $options -rounds] > 1} {
