@@ -8,7 +8,9 @@ unknown state, the share of gated flops, idle power, clock skew and insertion
 delay, and timing across the hierarchy. Each one has a make target, prints its
 figures as ``FIGURE name value`` and then ``PASS`` or ``FAIL``, and exits
 non-zero on a miss. A missing input, a report that cannot be read, a crash or
-a time-out is a fail.
+a time-out is a fail. The timing, power and grid analyses run in the router
+(``CHECK_PNR``), with the timer that the flow uses, and every case under Cases
+was run again there.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +290,7 @@ Each check fails on its case in ``tests/cases/``:
    * - skew
      - ``clock_skew_bad.def``, ``clock_skew_bad.sdc``
      - one port register behind six buffers
-     - ``port_register_skew_ps_rop_slice 77.2``
+     - ``port_register_skew_ps_rop_slice 77.3``
    * - flat timing
      - ``flat_slice.v``, ``hier_top.v``, their SPEF, ``hier_top.sdc``
      - two registers in a row inside each slice, on a 20 ps clock
@@ -298,6 +300,10 @@ Each check fails on its case in ``tests/cases/``:
        ``hier_activity.saif`` for both windows
      - idle power equal to the workload's
      - ``idle_power_pct 100.00``
+   * - static drop of the top grid
+     - ``top_sources_stale.toml``
+     - sign-off's bump sources with one bump moved a strap away from the layout's
+     - ``tests/cases/top_sources_stale.toml differs from the bumps``
 
 Each case is run by pointing the check's variables at it, for example
 
@@ -334,17 +340,20 @@ the workload's file of the idle-power check (``POWER_WORKLOAD_SAIF``, scope
 this view and are skipped. At least 95% of the top's pins must be annotated.
 
 The top's own standard-cell power comes from that activity. Each slice is a
-load of ``SLICE_POWER_MW`` (42.2 mW), with its SRAMs at the powers above.
-The variable must follow the power that the slice's latest sign-off run
-recorded. The slice view has no power tables, so nothing else is counted for
-the slices.
+load of ``SLICE_POWER_MW`` (42.2 mW), with its SRAMs at their Liberty power
+and the powers above, as the slice's sign-off counts them. The variable must
+follow the power that the slice's latest sign-off run recorded. The slice view
+has no power tables, so nothing else is counted for the slices.
 
-The static analysis of the router's tools then runs on VDD and on VSS. Each
-net is fed at the top's supply pins, the M9 straps under the bumps, and the
-check fails if a supply has no pins or a pin off M9. Without them the analysis
-would feed the highest layer that is left and read a smaller drop. The
-platform gives M8 and M9 no resistance, so the script sets 8.4e-3 and 8.9e-3
-(the setRC units, about 0.34 and 0.36 ohm per square at minimum width).
+Each rail is fed by the package bumps of *Floorplan*, on a 50 um grid per
+rail. ``scripts/bump_grid.py`` places VDD's at (25, 25) plus multiples of 50
+and VSS's at (50, 50) plus multiples of 50, each on the nearest M9 strap of
+its net and 10 um across (96 and 75 bumps). The same points stand as power
+sources in ``signoff/rop_top.sources.toml``, which the script wrote from the
+committed layout, and the check fails if that file no longer matches the DEF.
+It also fails if a supply has no M9 pins or a pin off M9. The platform gives
+M8 and M9 no resistance, so the script sets 8.4e-3 and 8.9e-3 (the setRC
+units, about 0.34 and 0.36 ohm per square at minimum width).
 
 .. list-table::
    :header-rows: 1
@@ -357,22 +366,17 @@ platform gives M8 and M9 no resistance, so the script sets 8.4e-3 and 8.9e-3
      - at most 2.0 of 0.7 V (14 mV)
 
 The figure is the worst node of the net, measured against the typical supply
-that the analysis runs at. The analysis prints that drop to three digits
-(0.1 mV at this size). The log also gives the worst drop at the top's own
-cells and at the slices apart.
+that the analysis runs at. The log also gives the worst drop at the top's own
+cells and at the slices apart. The slice's inner grid is left out, since the
+slice's own sign-off judges its drop from its M5 pins against 1.0%.
 
-The analysis joins each slice's M5 pins in one node and puts the slice's
-current there. The slice's inner grid is left out, since the slice's own
-sign-off judges its drop from those pins against 1.0%. Note that the current
-enters each M5 pin at its middle and runs along the 0.12 um pin to the nearest
-V5. That stretch of the slice's strap therefore counts at the top. It is about
-4.8 long in the mirrored upper row and 0.9 in the lower row, so the upper
-slices read the larger drop.
-
-The check leaves out the bumps themselves. The whole length of each M9 strap
-is a feed point, which reads less drop than bumps on the 50 grid of
-*Floorplan* would. Package resistance, current density and dynamic drop are
-not checked.
+The analysis is the router's. OpenROAD's analysis of the same layout read 6.1%
+(42.6 mV) with the whole length of each M9 strap as a source. It joins each
+slice pin's current at the middle of the pin and runs it along the 0.12 um
+strap to the nearest V5, a stretch of the slice's own grid, which is about 4.8
+um long in the mirrored upper row and 0.9 um in the lower row. Package
+resistance, current density and dynamic drop are not checked.
 
 ``make check-top-ir SLICE_POWER_MW=844`` gives every slice 20 times its power
-and fails with ``top_ir_drop_pct_VDD 125.857``.
+and fails with ``top_ir_drop_pct_VDD 33.429``, and
+``TOP_IR_SOURCES=tests/cases/top_sources_stale.toml`` fails before the analysis.

@@ -248,7 +248,7 @@ pins.
      - straps 0.544, pitch 10.8, over the whole die
    * - M8, M9
      - none
-     - mesh 1.6, pitch 10.8 (supply pins under the bumps)
+     - mesh 2.0, pitch 7.2 (supply pins under the bumps)
 
 The SRAMs carry their supply as M4 stripes across their width. The slice M5
 straps that cross an SRAM drop onto those stripes, and the straps over the
@@ -256,6 +256,12 @@ inner banks reach the rest of the grid through the band bars. In the top, the
 M6 straps drop onto the slice M5 pins with V5 wherever they cross. The V6 cuts
 are spaced at 0.078 and the V8 cuts at 0.114, since the default spacing breaks
 the via rules of those layers.
+
+The mesh started at 1.6 wide on the 10.8 pitch of the straps below. With bumps
+on a 50 grid per supply, the top's own drop check then read 1.67% on VDD and
+2.11% on VSS at the slices. An analysis of the grid with the slices alone
+read the same 11.7 mV and 14.8 mV, and 9.6 mV and 11.8 mV (1.38% and 1.69%)
+with the mesh at 2.0 wide (the layers' largest width) on a 7.2 pitch.
 
 The static drop is shared as 1.0% for the slice from its M5 pins and 2.0% for
 the top from the bumps (50 grid for each supply). In the slice, a rail runs

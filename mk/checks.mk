@@ -3,8 +3,9 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT_S ?= 3600
-OPENROAD ?= openroad
-STA ?= sta
+# The timing, power and grid analyses of the checks run in the place-and-route
+# tool, as the flow does.
+CHECK_PNR ?= $(PNR)
 
 # Final views of each level, as the flow leaves them
 FINAL_NETLIST_rop_slice ?= $(BUILD)/rop_slice/final/rop_slice.v
@@ -54,7 +55,7 @@ check-scan-$(1): $(SIM_CELLS)/cells.v
 	@mkdir -p $(CHECKS_DIR)/$(1)/scan
 	@$$(call need_files,$$(SCAN_NETLISTS_$(1)))
 	@LEVEL=$(1) OUT_DIR=$(CHECKS_DIR)/$(1)/scan NETLISTS="$$(SCAN_NETLISTS_$(1))" FLOW_HOME=$(FLOW_HOME) \
-		$(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/scan_shift.tcl \
+		$(CHECK_PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/scan_shift.tcl \
 		> $(CHECKS_DIR)/$(1)/scan/trace.log 2>&1 \
 		|| { grep '^scan: ' $(CHECKS_DIR)/$(1)/scan/trace.log; tail -3 $(CHECKS_DIR)/$(1)/scan/trace.log; echo FAIL; exit 1; }
 	@grep '^scan: ' $(CHECKS_DIR)/$(1)/scan/trace.log
@@ -98,7 +99,7 @@ GATING_NETLISTS_$(1) ?= $$(LEVEL_NETLISTS_$(1))
 check-gating-$(1):
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	@LEVEL=$(1) NETLISTS="$$(GATING_NETLISTS_$(1))" FLOW_HOME=$(FLOW_HOME) \
-		$(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/gated_share.tcl \
+		$(CHECK_PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/gated_share.tcl \
 		> $(CHECKS_DIR)/$(1)/gating.log 2>&1; \
 		$$(call verdict,$(CHECKS_DIR)/$(1)/gating.log,gating: )
 endef
@@ -121,7 +122,7 @@ check-skew-$(1):
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	@LEVEL=$(1) SKEW_DEF=$$(SKEW_DEF_$(1)) SKEW_SPEF=$$(SKEW_SPEF_$(1)) EXTRA_LEFS="$$(SKEW_LEFS_$(1))" \
 		SDC_FILE=$$(SKEW_SDC_$(1)) FLOW_HOME=$(FLOW_HOME) \
-		$(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_skew.tcl \
+		$(CHECK_PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_skew.tcl \
 		> $(CHECKS_DIR)/$(1)/skew.log 2>&1; \
 		$$(call verdict,$(CHECKS_DIR)/$(1)/skew.log,skew: )
 endef
@@ -143,7 +144,7 @@ check-flat-timing-$(1):
 	@mkdir -p $(CHECKS_DIR)/flat
 	@MODE=$(1) SDC_FILE=$$(FLAT_SDC_$(1)) SLICE_NETLIST=$$(FLAT_SLICE_NETLIST) TOP_NETLIST=$$(FLAT_TOP_NETLIST) \
 		SLICE_SPEF=$$(FLAT_SLICE_SPEF) TOP_SPEF=$$(FLAT_TOP_SPEF) REPORT_DIR=$(CHECKS_DIR)/flat FLOW_HOME=$(FLOW_HOME) \
-		timeout $(CHECK_TIMEOUT_S) $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+		timeout $(CHECK_TIMEOUT_S) $(CHECK_PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 		> $(CHECKS_DIR)/flat/$(1).log 2>&1; \
 		$$(call verdict,$(CHECKS_DIR)/flat/$(1).log,flat: )
 endef
@@ -224,7 +225,7 @@ check-idle-power: $(POWER_WORKLOAD_SAIF) $(POWER_IDLE_SAIF)
 		SLICE_SPEF=$(POWER_SLICE_SPEF) TOP_SPEF=$(POWER_TOP_SPEF) SDC_FILE=$(POWER_SDC) \
 		WORKLOAD_SAIF=$(POWER_WORKLOAD_SAIF) WORKLOAD_SCOPE=$(POWER_WORKLOAD_SCOPE) \
 		IDLE_SAIF=$(POWER_IDLE_SAIF) IDLE_SCOPE=$(POWER_IDLE_SCOPE) FLOW_HOME=$(FLOW_HOME) \
-		timeout $(CHECK_TIMEOUT_S) $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/idle_power.tcl \
+		timeout $(CHECK_TIMEOUT_S) $(CHECK_PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/idle_power.tcl \
 		> $(POWER_DIR)/power.log 2>&1; \
 		$(call verdict,$(POWER_DIR)/power.log,power: )
 
@@ -237,7 +238,7 @@ check-utilization-rop_slice:
 	@mkdir -p $(CHECKS_DIR)/rop_slice
 	@$(call need_files,$(UTIL_DEF_rop_slice))
 	@LEVEL=rop_slice FLOORPLAN_DEF=$(UTIL_DEF_rop_slice) FLOW_HOME=$(FLOW_HOME) \
-		$(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/utilization.tcl \
+		$(CHECK_PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/utilization.tcl \
 		> $(CHECKS_DIR)/rop_slice/utilization.log 2>&1; \
 		$(call verdict,$(CHECKS_DIR)/rop_slice/utilization.log,utilization: )
 
@@ -288,14 +289,19 @@ TOP_IR_SLICE_LEF ?= $(FINAL_SLICE_LEF)
 TOP_IR_SLICE_LIB ?= $(dir $(FINAL_SLICE_LEF))rop_slice_tt.lib
 TOP_IR_SDC ?= constraints/rop_top.func.sdc
 SLICE_POWER_MW ?= 42.2
+TOP_IR_SOURCES ?= signoff/rop_top.sources.toml
 
 .PHONY: check-top-ir
 check-top-ir: $(POWER_WORKLOAD_SAIF)
 	@mkdir -p $(TOP_IR_DIR)
 	@$(call need_files,$(TOP_IR_DEF) $(TOP_IR_SPEF) $(TOP_IR_SLICE_LEF) $(TOP_IR_SLICE_LIB) $(TOP_IR_SDC) $(POWER_WORKLOAD_SAIF))
-	@OUT_DIR=$(TOP_IR_DIR) TOP_DEF=$(TOP_IR_DEF) TOP_SPEF=$(TOP_IR_SPEF) SLICE_LEF=$(TOP_IR_SLICE_LEF) \
+	@python3 scripts/bump_grid.py $(TOP_IR_DEF) --toml $(TOP_IR_DIR)/sources.toml --vsrc-dir $(TOP_IR_DIR) \
+		|| { echo FAIL; exit 1; }
+	@cmp -s $(TOP_IR_DIR)/sources.toml $(TOP_IR_SOURCES) \
+		|| { echo "ir: $(TOP_IR_SOURCES) differs from the bumps of $(TOP_IR_DEF)"; echo FAIL; exit 1; }
+	@VSRC_DIR=$(TOP_IR_DIR) OUT_DIR=$(TOP_IR_DIR) TOP_DEF=$(TOP_IR_DEF) TOP_SPEF=$(TOP_IR_SPEF) SLICE_LEF=$(TOP_IR_SLICE_LEF) \
 		SLICE_LIB=$(TOP_IR_SLICE_LIB) SDC_FILE=$(TOP_IR_SDC) SAIF=$(POWER_WORKLOAD_SAIF) \
 		SAIF_SCOPE=$(POWER_WORKLOAD_SCOPE) SLICE_POWER_MW=$(SLICE_POWER_MW) FLOW_HOME=$(FLOW_HOME) \
-		timeout $(CHECK_TIMEOUT_S) $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/top_power_grid.tcl \
+		timeout $(CHECK_TIMEOUT_S) $(CHECK_PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/top_power_grid.tcl \
 		> $(TOP_IR_DIR)/ir.log 2>&1; \
 		$(call verdict,$(TOP_IR_DIR)/ir.log,ir: )

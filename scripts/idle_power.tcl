@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. flow common kit.tcl]
 
-package require json
+source [file join [file dirname [info script]] power_report.tcl]
 
 set limit_pct 15.0
 set min_annotated_pct 95.0
@@ -68,17 +68,14 @@ proc cell_power_mw {label saif scope} {
   }
   set annotated_pct [expr {100.0 * $annotated / ($annotated + $unannotated)}]
 
-  with_output_to_variable report {report_power -format json -digits 6}
-  if {[catch {json::json2dict $report} power]} {
-    fail "power report not understood for $saif"
-  }
+  set power [power_totals]
   foreach group {Total Macro Pad} {
-    if {![dict exists $power $group total]} {
+    if {![dict exists $power $group]} {
       fail "power report has no total of group $group"
     }
   }
-  set macros_w [dict get $power Macro total]
-  set cells_w [expr {[dict get $power Total total] - $macros_w - [dict get $power Pad total]}]
+  set macros_w [dict get $power Macro]
+  set cells_w [expr {[dict get $power Total] - $macros_w - [dict get $power Pad]}]
   puts [format "power: %-9s %.3f mW in standard cells, %.3f mW in macros, %.1f%% of pins annotated" \
           $label [expr {$cells_w * 1e3}] [expr {$macros_w * 1e3}] $annotated_pct]
   if {$annotated_pct < $min_annotated_pct} {

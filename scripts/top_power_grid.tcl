@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. flow common kit.tcl]
 
-package require json
+source [file join [file dirname [info script]] power_report.tcl]
 
 set supply_v 0.7
 set limit_pct 2.0
@@ -77,16 +77,13 @@ if {$annotated_pct < $min_annotated_pct} {
 }
 
 # POWER
-with_output_to_variable report {report_power -format json -digits 6}
-if {[catch {json::json2dict $report} power]} {
-  fail "power report not understood"
-}
+set power [power_totals]
 foreach group {Total Macro Pad} {
-  if {![dict exists $power $group total]} {
+  if {![dict exists $power $group]} {
     fail "power report has no total of group $group"
   }
 }
-set cells_mw [expr {1e3 * ([dict get $power Total total] - [dict get $power Macro total] - [dict get $power Pad total])}]
+set cells_mw [expr {1e3 * ([dict get $power Total] - [dict get $power Macro] - [dict get $power Pad])}]
 if {$cells_mw <= 0.0} {
   fail "no standard-cell power at the top"
 }
@@ -110,29 +107,32 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # FEED
-# Each net is fed at its block pins, the M9 straps under the bumps. Without
-# them the analysis would feed the highest layer left and read a smaller drop.
+# Each net is fed by its bumps on the 50 um grid, which scripts/bump_grid.py
+# puts on the net's M9 straps. The straps must be the net's block pins.
 set block [ord::get_db_block]
 foreach net {VDD VSS} {
   set db_net [$block findNet $net]
   if {$db_net eq "NULL"} {
     fail "no net $net in the layout"
   }
-  set feeds 0
+  set straps 0
   foreach bterm [$db_net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[[$box getTechLayer] getName] ne "M9"} {
           fail "$net has a pin off M9"
         }
-        incr feeds
+        incr straps
       }
     }
   }
-  if {$feeds == 0} {
+  if {$straps == 0} {
     fail "$net has no pins on M9"
   }
-  puts "ir: $net fed at $feeds pin shapes on M9"
+  set handle [open [need_file $::env(VSRC_DIR)/$net.vsrc]]
+  set bumps [llength [split [string trim [read $handle]] "\n"]]
+  close $handle
+  puts "ir: $net has $straps M9 straps and $bumps bumps"
 }
 
 # Worst drop in mV at the top's own cells and at the slices, from the
@@ -164,7 +164,7 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 set failed 0
 foreach net {VDD VSS} {
-  tee -variable analysis [list analyze_power_grid -net $net \
+  tee -variable analysis [list analyze_power_grid -net $net -vsrc $::env(VSRC_DIR)/$net.vsrc \
     -voltage_file $out_dir/$net.voltage.csv -error_file $out_dir/$net.errors.rpt]
   if {![regexp {Worstcase IR drop:\s*(\S+) V} $analysis -> drop_v]
       || ![regexp {Total power\s*:\s*(\S+) W} $analysis -> grid_w]} {

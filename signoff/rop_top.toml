@@ -1,4 +1,4 @@
-include = "signoff/rop_top.limits.toml"
+include = ["signoff/rop_top.limits.toml", "signoff/rop_top.sources.toml"]
 design = "designs/rop_top.json"
 patience = 8
 

@@ -3,8 +3,8 @@
 # slew and load are repaired again on the extracted wires of the routed
 # database, with a margin on both limits, and the touched nets are routed
 # again. Rounds that leave timing worse are taken back.
-repair_on_extracted_wires -rounds $eco_rounds -hold_margin $eco_hold_margin -route_time_limit $route_time_limit \
-  -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_on_extracted_wires -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -route_time_limit $route_time_limit -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 check_antennas -report_file [report_path eco_antennas.rpt]
 
 # REPORTS

@@ -53,6 +53,7 @@ set route_time_limit 900           ;# seconds for each call of the detailed rout
 set eco_rounds 6                   ;# repair rounds on extracted wires after routing
 set eco_slew_margin 20             ;# percent of each slew limit kept in hand
 set eco_cap_margin 10              ;# percent of each capacitance limit kept in hand
+set eco_setup_margin 0             ;# ps
 set eco_hold_margin 15             ;# ps; sign-off read a scan input's hold 8 ps below the flow's
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L \
   FILLERxp5_ASAP7_75t_SL}  ;# one set for each Vt implant

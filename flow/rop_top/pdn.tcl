@@ -17,8 +17,8 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.24 -pitch $strap_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.288 -pitch $strap_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.544 -pitch $strap_pitch -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 1.6 -pitch $strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.6 -pitch $strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

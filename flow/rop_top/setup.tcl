@@ -38,7 +38,8 @@ set strap_pitch 10.8
 set m5_width 0.12
 set m6_width 0.288
 set m7_width 0.544
-set mesh_width 1.6                 ;# M8 and M9
+set mesh_width 2.0                 ;# M8 and M9, the widest that the rules allow
+set mesh_pitch 7.2                 ;# M8 and M9, so that bumps 50 apart feed the slices within 2%
 
 # PLACEMENT AND ROUTING
 set signal_layers M2-M7
@@ -54,6 +55,7 @@ set route_time_limit 900           ;# seconds for each call of the detailed rout
 set eco_rounds 6                   ;# repair rounds on extracted wires after routing
 set eco_slew_margin 20             ;# percent of each slew limit kept in hand
 set eco_cap_margin 10              ;# percent of each capacitance limit kept in hand
+set eco_setup_margin 15            ;# ps; sign-off read a scan input into a far slice 9 ps below the flow
 set eco_hold_margin 15             ;# ps; sign-off read a scan input's hold 8 ps below the flow's
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L \
   FILLERxp5_ASAP7_75t_SL}  ;# one set for each Vt implant
