@@ -35,3 +35,6 @@ slice-tree-slew-54,ac0038d with the tree's slew target at 54 ps uncommitted,rop_
 slice-signoff-4,7c39c2c (RTL of 1e6a237),rop_slice,sign-off,0.0244,0.0,0.0125,0,0,20407,recorded whole run: SIGNOFF PASS; clock slew 54.4 ps at TT; port skew 25.3 ps; IR VDD 0.776% VSS 0.907%
 top-route-8,826c179 on the slice views of slice-signoff-4,rop_top,final,0.0040,0.0,0.0151,0,0,,top on the new slice views; layout of the second top record
 top-signoff-2,1711be4 on the layout of top-route-8 (RTL of 1e6a237),rop_top,sign-off,0.0006,0.0,0.0116,0,0,225469,recorded whole run: SIGNOFF OPEN with 27 checks passing; power and ir stop on the locked SRAM power entries (tool rows)
+top-route-9,331d8bf on the slice views of slice-signoff-4,rop_top,final,0.0066,0.0,0.0166,0,0,,port register trim in the clock stage: project skew check 22.9 ps against 31.8; sign-off setup -2.4 ps on scan_in[33] into u_slice_7 (run stopped after the slack check)
+top-route-10,33fc547 on the slice views of slice-signoff-4,rop_top,final,0.0109,0.0,0.0166,0,0,,15 ps setup margin in the ECO and M8/M9 mesh 2.0 um on 7.2: layout of top-signoff-3
+top-signoff-3,33fc547 on the layout of top-route-10 (RTL of 1e6a237),rop_top,sign-off,0.0003,0.0,0.0155,0,0,225469,recorded whole run: SIGNOFF OPEN with 27 checks passing; power and ir stop on the locked SRAM power entries (tool rows)
