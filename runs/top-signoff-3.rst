@@ -67,6 +67,7 @@ slice's record. Power and static drop stop on the locked SRAM power entries
 as before, with the bump sources now listed in the configuration.
 
 The scan inputs into the far slices hold the smallest margin of both levels,
-a quarter of a picosecond at SS. The second-record figures of the project
-checks were read on that run's layout with the open timer and grid analysis,
-and this run's with the router's.
+a quarter of a picosecond at SS. In the table, the second record's skew was
+read on its layout by the open timer, and its drop by the router's analysis
+with default activity and the whole length of each M9 strap as a feed. This
+run's project figures come from ``make checks`` on its layout, in the router.

@@ -17,6 +17,7 @@ The specification is *Marettimo-ROP plan*, the ports and registers are in
 *Marettimo-ROP interface*, and the floorplan, timing budgets, protocol models, project checks and design review
 have notes of their own in `doc/`. Runs that decided something are recorded in
 `runs/`.
+
 ## Status
 
 The slice figures come from its recorded sign-off run (*Second recorded
