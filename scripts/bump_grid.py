@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Supply bumps of the top on a 50 um grid per rail, placed on the M9 straps of a DEF.
-
-Writes the sign-off power sources (--toml) and the grid analysis's source
-files, one for each rail (--vsrc-dir).
-"""
 import argparse
 import re
 import sys
