@@ -345,11 +345,9 @@ for {set pass 0} {$pass < $trim_passes} {incr pass} {
   set groups [dict create]
   set arrivals {}
   dict for {name pin} $port_clock_pins {
-    with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
-    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    if {[catch {pin_arrival $name clk slow} arrival]} {
       continue
     }
-    set arrival [expr {($early + $late) / 2}]
     set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
     if {[llength $driver] != 1} {
       continue
