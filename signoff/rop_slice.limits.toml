@@ -27,3 +27,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+max = 20410                    # the frozen slice outline, sized at 54% starting utilization

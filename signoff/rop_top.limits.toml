@@ -10,11 +10,9 @@ ir_drop_pct = 2.0              # the top's share of the 3% static IR budget per 
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power.macro_mw]
-fakeram_256x128 = 3.0
-fakeregfile_128x64 = 1.0
-fakeregfile_32x46 = 1.0
-fakeram7_64x28 = 1.0
+# The SRAMs stand inside the hardened slice. Their power (3 mW for each 256x128
+# bank, 1 mW for each other macro) is set in the slice's limits, and each slice
+# counts at the top with its own run's power.
 
 [[timing.clock]]
 name = ["clk"]
@@ -60,3 +58,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_clock"
 min = 31.95
+
+[[goal]]
+figure = "die_area_um2"
+max = 225500                   # the frozen top outline: eight frozen slice outlines, 10.368 um channels, end bands and spine
