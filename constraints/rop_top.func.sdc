@@ -71,6 +71,14 @@ set_input_delay {*}$clk_outside -min 0 $scan_clk_inputs
 set_output_delay {*}$clk_outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 
+# Scan inputs carry data only in shift. Here scan_en is 0, so every flop that
+# a scan input reaches takes D, and the equivalence checks of both levels,
+# which hold scan_en and test_mode at 0, find no register whose next state
+# reads a scan input. Their setup is timed against ten periods, the shift
+# period, and their hold at the launch edge.
+set_multicycle_path -setup 9 -from [get_ports scan_in*]
+set_multicycle_path -hold 8 -from [get_ports scan_in*]
+
 # RESETS
 
 # rst_n and reg_rst_n are asynchronous and enter through two-flop synchronizers. Bound each to

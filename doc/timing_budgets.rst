@@ -58,10 +58,22 @@ The budgets of the top's ports are the specification's. Every minimum delay is 0
      - ``clk``
      - 400 ps
 
-The scan port budget is our own. The scan ports belong on the west edge beside the quad
-ports and take their budget, which is loose in shift. In ``func`` the route from a scan
-input to a slice in the far column is still timed at 1111 ps. The shift files keep the
-same figures as ``func``.
+The requirements give functional mode and scan shift at 100 MHz, and no budget for the
+scan ports, so theirs is our own. They stand on the west edge beside the quad ports and
+take their 400 ps, timed in ``shift`` against the 10 ns period.
+
+In ``func`` the scan outputs keep that budget, but setup from the scan inputs is timed
+against ten core periods, the shift period (``set_multicycle_path -setup 9``, with
+``-hold 8`` so that hold stays at the launch edge). With ``scan_en`` at 0 every flop that
+a scan input reaches takes D, and the equivalence checks of both levels, which hold
+``scan_en`` and ``test_mode`` at 0, find no register whose next state reads a scan input.
+A false path would serve as well, but sign-off then takes the scan inputs for asynchronous
+inputs and asks for a crossing scheme. Before this, the worst setup path of the top was a
+scan input into a slice in the far column: 400 ps of budget, about 310 ps of repeated wire
+across 700 um and the slice's own 108 ps from its pin, +0.3 ps at SS in ``func``. A flop
+at the head of each chain near its slice would have added cells that serve no function,
+and the wire in ``shift`` has more than 9 ns to spare. The shift files keep the same port
+figures as ``func``.
 
 Slice ports
 -----------
