@@ -45,7 +45,7 @@ STAMP_FILES_$(1)-floorplan = flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_
 STAMP_FILES_$(1)-pdn = flow/$(1)/setup.tcl flow/$(1)/pdn.tcl $(FLOW_COMMON)
 STAMP_FILES_$(1)-place = flow/$(1)/setup.tcl flow/$(1)/place.tcl $(FLOW_COMMON) $(BUILD)/$(1)/flow.sdc
 STAMP_FILES_$(1)-clock = flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_COMMON) $(BUILD)/$(1)/flow.sdc
-STAMP_FILES_$(1)-route = flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_COMMON) $(BUILD)/$(1)/flow.sdc
+STAMP_FILES_$(1)-route = flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/common/route.tcl $(FLOW_COMMON) $(BUILD)/$(1)/flow.sdc
 STAMP_FILES_$(1)-eco = flow/$(1)/setup.tcl flow/$(1)/eco.tcl flow/common/eco.tcl $(FLOW_COMMON) $(BUILD)/$(1)/flow.sdc
 STAMP_FILES_$(1)-finish = flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(FLOW_COMMON) $(BUILD)/$(1)/flow.sdc \
 	flow/common/gds.py

@@ -50,6 +50,7 @@ set scan_edge north                ;# where the scan pins are
 set layer_adjustments {}             ;# none: any cut overflowed at the foot of the inner banks
 set mask_pin_keep_out 0.048          ;# cuts kept off the mask RAM's west pin column, um
 set route_time_limit 900           ;# seconds for each call of the detailed router
+set repair_any_gain 0              ;# one repair round on the routed wires
 set eco_rounds 6                   ;# repair rounds on extracted wires after routing
 set eco_slew_margin 20             ;# percent of each slew limit kept in hand
 set eco_cap_margin 10              ;# percent of each capacitance limit kept in hand

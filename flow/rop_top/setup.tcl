@@ -52,6 +52,7 @@ set scan_band 5.4
 set scan_edge west
 set layer_adjustments {}             ;# none: the spine routed without overflow
 set route_time_limit 900           ;# seconds for each call of the detailed router
+set repair_any_gain 1              ;# rounds go on while the long spine wires still gain
 set eco_rounds 6                   ;# repair rounds on extracted wires after routing
 set eco_slew_margin 20             ;# percent of each slew limit kept in hand
 set eco_cap_margin 10              ;# percent of each capacitance limit kept in hand
