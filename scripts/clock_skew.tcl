@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common kit.tcl]
+source [file join [file dirname [info script]] .. flow common tree.tcl]
 
 set level $::env(LEVEL)
 set limit_ps 30.0
@@ -53,46 +54,7 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
 }
 
 # PORT REGISTERS
-# Registers that a port path starts or ends at, by their clock pins. Clock
-# ports and the test controls, held by case analysis, have no port path.
-set register_clock_pins [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set inst [get_cells -of_objects $pin]
-  if {![get_property $inst is_macro]} {
-    dict set register_clock_pins [get_full_name $inst] $pin
-  }
-}
-
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-
-set port_registers [dict create]
-foreach port [all_inputs] {
-  set name [get_full_name $port]
-  if {$name in $clock_ports || $name in {scan_en test_mode}} {
-    continue
-  }
-  foreach pin [sta::get_fanout -from $port -endpoints_only -flat] {
-    set inst_name [get_full_name [get_cells -of_objects $pin]]
-    if {[dict exists $register_clock_pins $inst_name]} {
-      dict set port_registers $inst_name [dict get $register_clock_pins $inst_name]
-    }
-  }
-}
-foreach port [all_outputs] {
-  foreach pin [sta::get_fanin -to $port -startpoints_only -flat] {
-    if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
-      set inst_name [get_full_name [get_cells -of_objects $pin]]
-      if {[dict exists $register_clock_pins $inst_name]} {
-        dict set port_registers $inst_name $pin
-      }
-    }
-  }
-}
+set port_registers [port_register_clock_pins]
 if {[dict size $port_registers] == 0} {
   fail "no register on a port path in $level"
 }

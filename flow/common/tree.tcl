@@ -219,3 +219,48 @@ proc bank_pockets {master} {
   }
   return $pockets
 }
+
+# Clock pins of the registers that a port path starts or ends at, by
+# instance name. Clock ports and the test controls, held by case analysis,
+# have no port path, and macros count at their own level.
+proc port_register_clock_pins {} {
+  set register_clock_pins [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    if {![get_property $inst is_macro]} {
+      dict set register_clock_pins [get_full_name $inst] $pin
+    }
+  }
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+
+  set port_registers [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || $name in {scan_en test_mode}} {
+      continue
+    }
+    foreach pin [sta::get_fanout -from $port -endpoints_only -flat] {
+      set inst_name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $register_clock_pins $inst_name]} {
+        dict set port_registers $inst_name [dict get $register_clock_pins $inst_name]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [sta::get_fanin -to $port -startpoints_only -flat] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
+        set inst_name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $register_clock_pins $inst_name]} {
+          dict set port_registers $inst_name $pin
+        }
+      }
+    }
+  }
+  return $port_registers
+}

@@ -319,33 +319,13 @@ detailed_placement
 # give them two bands about 30 ps apart, so each clock driver whose port
 # registers sit more than the window before the mean gets a delay buffer at
 # its clock input. The mean moves with every pass.
-set port_clock_pins [dict create]
-foreach port [concat [all_inputs] [all_outputs]] {
-  set name [get_full_name $port]
-  if {$name in {clk reg_clk scan_en test_mode}} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    set pins [sta::get_fanout -from $port -endpoints_only -flat]
-  } else {
-    set pins [sta::get_fanin -to $port -startpoints_only -flat]
-  }
-  foreach pin $pins {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
-      continue
-    }
-    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
-      dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
-    }
-  }
-}
+set port_clock_pins [dict values [port_register_clock_pins]]
 set trimmed 0
 for {set pass 0} {$pass < $trim_passes} {incr pass} {
   set groups [dict create]
   set arrivals {}
-  dict for {name pin} $port_clock_pins {
-    if {[catch {pin_arrival $name clk slow} arrival]} {
+  foreach pin $port_clock_pins {
+    if {[catch {pin_arrival [get_full_name $pin] clk slow} arrival]} {
       continue
     }
     set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
