@@ -927,35 +927,223 @@ trial synthesis gave 26,728 cells with one lane (see Throughput), and the
 netlist routed in run ``slice-route-2`` had 26,877. The SRAM clock runs
 (``slice-sram-clock-sink``) counted 8,633 flops in the slice.
 
-No cell count of the top is recorded yet. Counted from its RTL, the top holds
-about 11,500 flops:
+The synthesized netlists measure as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - top
-     - flops
-   * - quad ports
-     - 730
-   * - quad buses on the spine
-     - 1,440
-   * - fill beats on the spine
-     - 1,080
-   * - evict holding, merge, grants and done
-     - 5,860
-   * - fill-request holders, merge and arbiter
-     - 730
-   * - blend-state table and broadcast
-     - 1,140
-   * - register port and reset synchronizers
-     - 200
-   * - distributor, east end and returns
-     - 300
-   * - total
-     - about 11,500
+   * - figure
+     - planned
+     - measured
+   * - slice, synthesized cells
+     - 26,000
+     - 28,013
+   * - top, synthesized cells
+     - 14,000
+     - 22,758
+   * - unique, the top and one slice
+     - 40,000
+     - 50,771
+   * - all levels
+     - about 222,000
+     - 246,796
 
-The sixteen evict slots alone take about 4,600 flops, so the 14,000-cell
-estimate is tight and the top's synthesis decides.
+The figure for all levels is the one that sign-off reports. It adds the top's
+cells to eight times the slice's, each without the buffers and ties of
+synthesis (22,740 + 8 x 28,007). The placed cells of all levels, taps and
+fillers aside, come to 350,808 (62,856 + 8 x 35,994).
+
+The top's flops match the count from its RTL (11,426 against about 11,500),
+so the difference lies in the other cells, 11,332 where the estimate left
+about 2,500. The spine holds 8,757 of them, of which 4,247 are select cells
+(OAI22, OAI221 and OA332), 3,082 are inverters and 756 are clock gates. Each
+column selects, bit by bit, one of the two quad buses for each of its slices
+(176 bits) and merges a held evict beat of either slice into the passing beat
+(286 bits). The register core adds a 32-way select to read the blend table
+(1,025 cells beside its 110 flops). No logic was added or cut to fit the
+estimate. The slice grew from the 26,728 cells of its trial synthesis (run
+``slice-lanes-1``) with the RTL changes after that run, among them the pair
+registers of the read path and the dirty-line copy.
+
+The netlists are flat, and only flops and a few kept cells carry their unit
+in their names. ``scripts/cell_kinds.tcl --netlist`` counts every other cell
+with the unit of most of its loads, or of its drivers where it drives only
+ports and macros. A unit of logic alone, such as the fill decoder, is thus
+counted with its neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice unit
+     - instance
+     - flops
+     - other cells
+   * - quad input
+     - ``u_quad_input``
+     - 888
+     - 288
+   * - tag and ordering
+     - ``u_tag_order``
+     - 940
+     - 2,809
+   * - fragment queue
+     - ``u_fragment_queue``
+     - 616
+     - 1,296
+   * - issue
+     - ``u_issue``
+     - 11
+     - 3
+   * - bank interface
+     - ``u_bank_interface``
+     - 3,852
+     - 5,877
+   * - blend pipeline
+     - ``u_blend_pipe``
+     - 1,206
+     - 6,754
+   * - fill and evict
+     - ``u_fill_evict``
+     - 423
+     - 886
+   * - blend-state copy
+     - ``u_state_copy``
+     - 1,014
+     - 1,110
+   * - control
+     - ``u_entry_gate`` and the slice's own registers
+     - 3
+     - 36
+   * - none
+     - a tie cell with no load
+     - 0
+     - 1
+   * - total
+     -
+     - 8,953
+     - 19,060
+
+.. list-table::
+   :header-rows: 1
+
+   * - top unit
+     - instances
+     - flops
+     - other cells
+   * - quad ports
+     - ``u_quad_port_0``, ``u_quad_port_1``
+     - 726
+     - 202
+   * - distributor
+     - ``u_distributor``
+     - 25
+     - 168
+   * - blend-state table
+     - ``u_blend_table``
+     - 1,008
+     - 274
+   * - register port
+     - ``u_reg_port``, ``u_reg_core``
+     - 190
+     - 1,104
+   * - reset synchronizers
+     - ``u_core_reset_sync`` and three more
+     - 8
+     - 16
+   * - spine
+     - ``u_spine_0`` to ``u_spine_3``
+     - 9,052
+     - 8,757
+   * - east end, link control
+     - ``u_link_control``
+     - 5
+     - 9
+   * - east end, fill-request arbiter and fill-beat decode
+     - ``u_fill_arbiter``
+     - 321
+     - 540
+   * - east end, evict arbiter
+     - ``u_evict_arbiter``
+     - 91
+     - 262
+   * - total
+     -
+     - 11,426
+     - 11,332
+
+The final layouts built from commit 77233f9 hold the cells below, counted by
+``scripts/cell_kinds.tcl`` on each level's final DEF. A cell's kind follows
+from its master and from the name that synthesis or the layout command gave
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - slice
+     - top
+   * - logic from synthesis
+     - 17,731
+     - 10,327
+   * - gates remapped by repair (``remap*``)
+     - 552
+     - 35
+   * - tie cells
+     - 61
+     - 3
+   * - flops, scan flops included
+     - 8,953
+     - 11,426
+   * - lockup latches
+     - 0
+     - 1
+   * - clock gates
+     - 676
+     - 966
+   * - clock tree buffers
+     - 255
+     - 452
+   * - hold buffers
+     - 3,528
+     - 12,358
+   * - repeaters (``rebuffer*``, ``load_slew*``, ``max_length*``, ``wire*``)
+     - 3,416
+     - 26,553
+   * - port buffers
+     - 822
+     - 735
+   * - placed cells
+     - 35,994
+     - 62,856
+   * - tap cells
+     - 2,990
+     - 7,556
+   * - fillers
+     - 153,871
+     - 1,477,014
+   * - decaps
+     - 0
+     - 0
+   * - macros
+     - 7 SRAMs
+     - 8 slices
+   * - all components of the DEF
+     - 192,862
+     - 1,547,434
+
+The placed cells are what sign-off counts as ``placed_cells``, every cell in
+the rows that has a signal pin, so taps, fillers and macros are left out. Of
+the top's 22,758 synthesized cells 22,720 remain, since repair removed 38.
+The layout added the other 40,136 placed cells, mostly repeaters and hold
+buffers. At the top, placement adds 13,313 repeaters, the clock stage adds
+the tree and the first 2,934 hold buffers, and the repair on global routes
+and on extracted wires adds the rest.
+
+Of the slice's 28,013 synthesized cells 27,358 remain, since repair removed
+655 gates and added 552 remapped ones. The clock stage copied four clock
+gates into the bank pockets. The five buffers that the slice's clock-net
+repair adds after global routing are named like repeaters (``wire*``), but
+they drive clock nets and count with the tree.
 
 Verification
 ------------

@@ -269,12 +269,29 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call cell_rules,$(level))))
 
+# CELLS BY KIND AND UNIT
+
+# The final layout's cells by kind, and the synthesized netlist's by unit. It
+# fails on a cell of no known kind.
+define kind_rules
+.PHONY: check-kinds-$(1)
+check-kinds-$(1):
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@$$(call need_files,$$(FINAL_DEF_$(1)) $$(NETLIST_$(1)))
+	@{ timeout $(CHECK_TIMEOUT_S) tclsh scripts/cell_kinds.tcl $$(FINAL_DEF_$(1)) \
+		&& timeout $(CHECK_TIMEOUT_S) tclsh scripts/cell_kinds.tcl --netlist $$(NETLIST_$(1)); } \
+		> $(CHECKS_DIR)/$(1)/kinds.log 2>&1; \
+		$$(call verdict,$(CHECKS_DIR)/$(1)/kinds.log,(kinds|units|unit_kinds): )
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call kind_rules,$(level))))
+
 # ALL
 
 .PHONY: checks
 .NOTPARALLEL: checks
 checks: check-utilization-rop_slice \
-	$(foreach level,$(LEVELS),check-cells-$(level) check-slvt-$(level)) \
+	$(foreach level,$(LEVELS),check-cells-$(level) check-slvt-$(level) check-kinds-$(level)) \
 	$(foreach level,$(LEVELS),check-scan-$(level) check-xreset-$(level) check-gating-$(level) check-skew-$(level)) \
 	check-flat-timing check-idle-power check-top-ir
 
