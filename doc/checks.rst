@@ -1,14 +1,16 @@
 Project checks
 ==============
 
-Sign-off judges each level's timing, the workload's power, equivalence and the
-layout. Eight project scripts measure the targets that it leaves: utilization
-at the floorplan, the cell list and the SLVT share, scan shift, reset from an
-unknown state, the share of gated flops, idle power, clock skew and insertion
-delay, and timing across the hierarchy. Each one has a make target, prints its
+Sign-off judges each level's timing, the workload's power, the static drop,
+equivalence and the layout. Project scripts measure the targets that it
+leaves: utilization at the floorplan, the cell list and the SLVT share, scan
+shift, reset from an unknown state, the share of gated flops, idle power,
+clock skew and insertion delay, and timing across the hierarchy. Two more
+keep records straight: the cells of each level by kind, and the bump sources
+of the top against its layout. Each one has a make target, prints its
 figures as ``FIGURE name value`` and then ``PASS`` or ``FAIL``, and exits
 non-zero on a miss. A missing input, a report that cannot be read, a crash or
-a time-out is a fail. The timing, power and grid analyses run in the router
+a time-out is a fail. The timing and power analyses run in the router
 (``CHECK_PNR``), with the timer that the flow uses, and every case under Cases
 was run again there.
 
@@ -45,6 +47,12 @@ was run again there.
    * - ``check-flat-timing``
      - ``flat_setup_slack_ps_MODE``, ``flat_hold_slack_ps_MODE``
      - not negative
+   * - ``check-kinds-LEVEL``
+     - cells by kind and by unit, no figure
+     - no cell of an unknown kind
+   * - ``check-bumps``
+     - none
+     - the sources file equal to the bumps of the final layout
 
 The targets live in ``mk/checks.mk``, and ``make checks`` runs them all. They
 read each level's final netlist, DEF and SPEF from ``build/LEVEL/final/`` and
@@ -300,10 +308,14 @@ Each check fails on its case in ``tests/cases/``:
        ``hier_activity.saif`` for both windows
      - idle power equal to the workload's
      - ``idle_power_pct 100.00``
-   * - static drop of the top grid
+   * - cells by kind
+     - ``cell_kinds_unknown.def``
+     - a buffer with a name that no step of the flow gives
+     - ``instances of no known kind: 1``
+   * - bump sources
      - ``top_sources_stale.toml``
      - sign-off's bump sources with one bump moved a strap away from the layout's
-     - ``tests/cases/top_sources_stale.toml differs from the bumps``
+     - ``tests/cases/top_sources_stale.toml differs from the M9 straps``
 
 Each case is run by pointing the check's variables at it, for example
 
@@ -316,67 +328,35 @@ Each case is run by pointing the check's variables at it, for example
        FLAT_SLICE_SPEF=tests/cases/flat_slice.spef FLAT_TOP_NETLIST=tests/cases/hier_top.v \
        FLAT_TOP_SPEF=tests/cases/hier_top.spef FLAT_SDC_func=tests/cases/hier_top.sdc
 
-and each prints its figure and ``FAIL``. The skew case also needs
+   make check-kinds-rop_top FINAL_DEF_rop_top=tests/cases/cell_kinds_unknown.def
+   make check-bumps BUMP_SOURCES=tests/cases/top_sources_stale.toml
+
+and each prints its figure or its fault and ``FAIL``. The skew case also needs
 ``SKEW_SDC_rop_slice=tests/cases/clock_skew_bad.sdc`` and an empty
 ``SKEW_SPEF_rop_slice``. The idle-power case sets ``POWER_NETLISTS``, both
 SPEF, ``POWER_SDC``, both activity files and both scopes (``hier_tb/dut``).
 
-Static IR drop of the top grid
-------------------------------
+Cells by kind
+-------------
 
-Sign-off cannot run its power and ir checks on the top. The top's limits give
-each SRAM a power (3 mW for each 256x128 and 1 mW for each other macro), and
-sign-off stops because those SRAMs stand inside the hardened slice, not in
-the top's layout. ``check-top-ir`` stands in for both at the top until that is
-resolved.
+``scripts/cell_kinds.tcl`` reads a level's final DEF and counts its
+instances by kind: logic from synthesis, gates remapped by repair, ties,
+flops, lockup latches, clock gates, clock-tree buffers, hold buffers,
+repeaters, port buffers, taps, fillers, decaps and macros. The kind follows
+from the master and from the name that synthesis or the flow step gave the
+instance. A buffer or inverter that drives a net marked ``USE CLOCK`` counts
+with the clock tree, whatever its name. An instance of no known kind fails
+the check, so a new step of the flow that names its cells otherwise must be
+added to the script. With ``--netlist`` it counts a synthesized netlist by
+unit, flops and other cells apart. Only flops and kept cells carry their unit
+in the flat netlist, so every other cell joins the unit of most of its loads,
+or of its drivers where it has none.
 
-``scripts/top_power_grid.tcl`` reads the top's final DEF (``FINAL_DEF_rop_top``)
-with the kit's LEFs and the slice LEF (``FINAL_SLICE_LEF``). The DEF carries
-the top's netlist, so the Verilog netlist is not read beside it. Timing comes
-from the kit's typical Liberty, the slice's typical view
-(``rop_slice_tt.lib``), the functional SDC and the top's SPEF. The activity is
-the workload's file of the idle-power check (``POWER_WORKLOAD_SAIF``, scope
-``rop_tb/dut``). It also covers the slices, whose inner names find nothing in
-this view and are skipped. At least 95% of the top's pins must be annotated.
+Bump sources of the top
+-----------------------
 
-The top's own standard-cell power comes from that activity. Each slice is a
-load of ``SLICE_POWER_MW`` (42.2 mW), with its SRAMs at their Liberty power
-and the powers above, as the slice's sign-off counts them. The variable must
-follow the power that the slice's latest sign-off run recorded. The slice view
-has no power tables, so nothing else is counted for the slices.
-
-Each rail is fed by the package bumps of *Floorplan*, on a 50 um grid per
-rail. ``scripts/bump_grid.py`` places VDD's at (25, 25) plus multiples of 50
-and VSS's at (50, 50) plus multiples of 50, each on the nearest M9 strap of
-its net and 10 um across (96 and 75 bumps). The same points stand as power
-sources in ``signoff/rop_top.sources.toml``, which the script wrote from the
-committed layout, and the check fails if that file no longer matches the DEF.
-It also fails if a supply has no M9 pins or a pin off M9. The platform gives
-M8 and M9 no resistance, so the script sets 8.4e-3 and 8.9e-3 (the setRC
-units, about 0.34 and 0.36 ohm per square at minimum width).
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - limit
-   * - ``top_power_mw``
-     - none, the top's cells and eight slices
-   * - ``top_ir_drop_pct_VDD``, ``top_ir_drop_pct_VSS``
-     - at most 2.0 of 0.7 V (14 mV)
-
-The figure is the worst node of the net, measured against the typical supply
-that the analysis runs at. The log also gives the worst drop at the top's own
-cells and at the slices apart. The slice's inner grid is left out, since the
-slice's own sign-off judges its drop from its M5 pins against 1.0%.
-
-The analysis is the router's. OpenROAD's analysis of the same layout read 6.1%
-(42.6 mV) with the whole length of each M9 strap as a source. It joins each
-slice pin's current at the middle of the pin and runs it along the 0.12 um
-strap to the nearest V5, a stretch of the slice's own grid, which is about 4.8
-um long in the mirrored upper row and 0.9 um in the lower row. Package
-resistance, current density and dynamic drop are not checked.
-
-``make check-top-ir SLICE_POWER_MW=844`` gives every slice 20 times its power
-and fails with ``top_ir_drop_pct_VDD 33.429``, and
-``TOP_IR_SOURCES=tests/cases/top_sources_stale.toml`` fails before the analysis.
+Sign-off feeds the top's grid at the bump pads that
+``signoff/rop_top.sources.toml`` lists (*Floorplan*, Supply bumps).
+``scripts/bump_grid.py`` writes that file from the final DEF. ``check-bumps``
+writes it again from the current layout and fails if the committed file
+differs, or if a pad has no M9 strap of its net beneath it.

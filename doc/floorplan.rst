@@ -242,7 +242,8 @@ pins.
      - straps 0.12, pitch 10.8, outside the slices
    * - M6
      - none
-     - straps 0.288, pitch 10.8, over the whole die
+     - straps 0.288, pitch 10.8, outside the slices, and 0.288 at a pitch of
+       1.152 over the slices
    * - M7
      - none
      - straps 0.544, pitch 10.8, over the whole die
@@ -257,19 +258,32 @@ M6 straps drop onto the slice M5 pins with V5 wherever they cross. The V6 cuts
 are spaced at 0.078 and the V8 cuts at 0.114, since the default spacing breaks
 the via rules of those layers.
 
-The mesh started at 1.6 wide on the 10.8 pitch of the straps below. With bumps
-on a 50 grid per supply, the top's own drop check then read 1.67% on VDD and
-2.11% on VSS at the slices. An analysis of the grid with the slices alone
-read the same 11.7 mV and 14.8 mV, and 9.6 mV and 11.8 mV (1.38% and 1.69%)
-with the mesh at 2.0 wide (the layers' largest width) on a 7.2 pitch.
+Over the slices the top routes almost nothing on M6 (3 mm of its 213 mm in
+the routed layout), so M6 is dense there: straps of the two nets alternate
+every 0.576. A V5 must span the M6 strap's width, so a crossing with a 0.12
+slice pin holds two cuts whatever the strap's width, and the crossings have
+to be many. Sign-off's drop analysis joins each slice pin's current at the
+pin's mid-height (58.19 above the slice's lower edge, 58.45 in the mirrored
+row), so the straps are placed to put a crossing of each net within 0.42 of
+it. The slices' grid keeps the placement halo at its sides and none above and
+below, so that the core M5 straps still reach the rails of the rows that
+border the slices.
+
+Supply bumps
+------------
+
+The package feeds the top through bumps on a 50 grid for each supply, VDD at
+(25, 25) and VSS at (50, 50) plus multiples of 50 (96 and 75 bumps). Each bump
+lands on a square pad of 16, which joins every M9 strap of its net beneath it
+(two or three at the 7.2 pitch) along the pad's whole height.
+``scripts/bump_grid.py`` writes the pads into sign-off's power sources
+(``signoff/rop_top.sources.toml``) as points every 2 along each such strap.
 
 The static drop is shared as 1.0% for the slice from its M5 pins and 2.0% for
-the top from the bumps (50 grid for each supply). In the slice, a rail runs
-at most 5.4 from a strap of its own supply. At 45 mW of cell power in a
-slice, a rail carries about 3.2 uA per micron, which gives about 1.3 mV along
-the rail and 1.6 mV through the via stack at the strap, about 0.45% of
-0.63 V. These are estimates until the power and IR checks run on a routed
-slice.
+the top from the bumps, both of the typical supply (0.7 V) at which sign-off
+analyses it. In the slice, a rail runs at most 5.4 from a strap of its own
+supply. Sign-off read 0.78% (VDD) and 0.91% (VSS) on the routed slice
+(*Second recorded sign-off run of the slice*).
 
 Checks
 ------

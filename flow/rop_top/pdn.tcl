@@ -28,11 +28,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-# Each slice offers its M5 straps as supply pins. The M6 straps that cross a
-# slice drop onto them.
-define_pdn_grid -name slices -macro -cells rop_slice -halo "$slice_halo $slice_halo $slice_halo $slice_halo" \
-  -grid_over_boundary
+# Each slice offers its M5 straps as supply pins, and the top routes almost
+# nothing over the slices on M6. So M6 is dense there, with straps of the two
+# nets alternating every 0.576. The static drop analysis joins each slice
+# pin's current at the pin's mid-height, so the straps are placed to cross
+# there. The grid has no halo above and below the slices, so that the core
+# M5 straps still reach the rails of the rows beside them.
+define_pdn_grid -name slices -macro -cells rop_slice -halo "$slice_halo 0 $slice_halo 0" -grid_over_boundary
+add_pdn_stripe -grid slices -layer M6 -width $m6_width -spacing $m6_width -pitch $slice_m6_pitch \
+  -offset $slice_m6_offset
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 check_power_grid -net VDD

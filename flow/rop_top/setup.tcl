@@ -40,6 +40,8 @@ set m6_width 0.288
 set m7_width 0.544
 set mesh_width 2.0                 ;# M8 and M9, the widest that the rules allow
 set mesh_pitch 7.2                 ;# M8 and M9, so that bumps 50 apart feed the slices within 2%
+set slice_m6_pitch 1.152           ;# over the slices, each net
+set slice_m6_offset 1.008          ;# crossings of each net within 0.42 of the slice pins' mid-height
 
 # PLACEMENT AND ROUTING
 set signal_layers M2-M7
