@@ -66,13 +66,16 @@ early-rop_top: $(BUILD)/rop_top/synth/rop_top.v
 
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level, slice first, and the project checks. Its failures are the next work.
+# SIGNOFF_FLAGS=--record writes each level's figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-rop_slice views-rop_slice
 	$(MAKE) finish-rop_top views-rop_top
 	status=0; \
 	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
