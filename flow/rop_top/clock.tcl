@@ -30,17 +30,6 @@ proc view_insertion {view} {
   return [expr {$total / 2}]
 }
 
-# The rising clock arrival at a pin, midway between early and late.
-proc pin_arrival {pin clock corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin]}
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no arrival of $clock at $pin"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
 # A clock buffer at x y (microns) on the net, driving a new net named after
 # it. The net's name must differ from the buffer's, or a SPEF reader takes the
 # net's nodes for pins of the buffer. Repair leaves the buffer alone.
@@ -314,50 +303,9 @@ foreach column [lsort -integer [dict keys $registers]] {
 detailed_placement
 
 # PORT REGISTER TRIM
-# Port budgets count from the mean clock arrival at the port registers, and
-# each may differ from it by 30 ps. The gates and leaves of the spine trees
-# give them two bands about 30 ps apart, so each clock driver whose port
-# registers sit more than the window before the mean gets a delay buffer at
-# its clock input. The mean moves with every pass.
-set port_clock_pins [dict values [port_register_clock_pins]]
-set trimmed 0
-for {set pass 0} {$pass < $trim_passes} {incr pass} {
-  set groups [dict create]
-  set arrivals {}
-  foreach pin $port_clock_pins {
-    if {[catch {pin_arrival [get_full_name $pin] clk slow} arrival]} {
-      continue
-    }
-    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    if {[llength $driver] != 1} {
-      continue
-    }
-    dict lappend groups [get_full_name $driver] $arrival
-    lappend arrivals $arrival
-  }
-  set target [mean $arrivals]
-  set added 0
-  dict for {driver values} $groups {
-    if {[mean $values] >= $target - $trim_window} {
-      continue
-    }
-    set inst [$block findInst $driver]
-    if {$inst eq "NULL" || [string match clock_* $driver]} {
-      continue
-    }
-    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    lassign [pin_place [$inst findITerm $input]] x y
-    set_dont_touch [insert_buffer -load_pins [get_pins $driver/$input] -buffer_cell $pad_buffer \
-      -buffer_name clock_trim_$trimmed -net_name clock_trim_${trimmed}_net -location [list [microns $x] [microns $y]]]
-    incr trimmed
-    incr added
-  }
-  estimate_parasitics -placement
-  puts [format "clock: trim pass %d, port registers at a mean of %.1f ps, %d drivers delayed" $pass $target $added]
-  if {$added == 0} {
-    break
-  }
-}
+# The gates and leaves of the spine trees give the port registers two bands
+# about 30 ps apart.
+trim_port_clocks $trim_window $trim_passes clock_trim {estimate_parasitics -placement}
 detailed_placement
 
 # PORT BUDGETS
