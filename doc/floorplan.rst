@@ -283,7 +283,7 @@ The static drop is shared as 1.0% for the slice from its M5 pins and 2.0% for
 the top from the bumps, both of the typical supply (0.7 V) at which sign-off
 analyses it. In the slice, a rail runs at most 5.4 from a strap of its own
 supply. Sign-off read 0.78% (VDD) and 0.91% (VSS) on the routed slice
-(*Second recorded sign-off run of the slice*).
+(*Sign-off of the slice from a clean checkout*).
 
 Checks
 ------

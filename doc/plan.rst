@@ -951,7 +951,7 @@ The synthesized netlists measure as follows.
 The figure for all levels is the one that sign-off reports. It adds the top's
 cells to eight times the slice's, each without the buffers and ties of
 synthesis (22,740 + 8 x 28,007). The placed cells of all levels, taps and
-fillers aside, come to 350,808 (62,856 + 8 x 35,994).
+fillers aside, come to 352,623 (64,671 + 8 x 35,994).
 
 The top's flops match the count from its RTL (11,426 against about 11,500),
 so the difference lies in the other cells, 11,332 where the estimate left
@@ -1071,7 +1071,8 @@ counted with its neighbours.
      - 11,426
      - 11,332
 
-The final layouts built from commit 77233f9 hold the cells below, counted by
+The final layouts of the clean run of commit b5ef5e2 (*Sign-off of the top
+from a clean checkout*) hold the cells below, counted by
 ``scripts/cell_kinds.tcl`` on each level's final DEF. A cell's kind follows
 from its master and from the name that synthesis or the layout command gave
 it.
@@ -1084,10 +1085,10 @@ it.
      - top
    * - logic from synthesis
      - 17,731
-     - 10,327
+     - 10,343
    * - gates remapped by repair (``remap*``)
      - 552
-     - 35
+     - 9
    * - tie cells
      - 61
      - 3
@@ -1102,25 +1103,25 @@ it.
      - 966
    * - clock tree buffers
      - 255
-     - 452
+     - 503
    * - hold buffers
      - 3,528
-     - 12,358
+     - 12,825
    * - repeaters (``rebuffer*``, ``load_slew*``, ``max_length*``, ``wire*``)
      - 3,416
-     - 26,553
+     - 27,893
    * - port buffers
      - 822
-     - 735
+     - 702
    * - placed cells
      - 35,994
-     - 62,856
+     - 64,671
    * - tap cells
      - 2,990
      - 7,556
    * - fillers
      - 153,871
-     - 1,477,014
+     - 1,472,794
    * - decaps
      - 0
      - 0
@@ -1129,15 +1130,16 @@ it.
      - 8 slices
    * - all components of the DEF
      - 192,862
-     - 1,547,434
+     - 1,545,029
 
 The placed cells are what sign-off counts as ``placed_cells``, every cell in
 the rows that has a signal pin, so taps, fillers and macros are left out. Of
-the top's 22,758 synthesized cells 22,720 remain, since repair removed 38.
-The layout added the other 40,136 placed cells, mostly repeaters and hold
-buffers. At the top, placement adds 13,313 repeaters, the clock stage adds
-the tree and the first 2,934 hold buffers, and the repair on global routes
-and on extracted wires adds the rest.
+the top's 22,758 synthesized cells 22,738 remain as logic, ties, flops and
+clock gates, since repair removed 20. The layout added the other 41,933
+placed cells, mostly repeaters (27,893) and hold buffers (12,825). In the
+earlier layout of commit 77233f9, placement added 13,313 repeaters, the clock
+stage the tree and the first 2,934 hold buffers, and the repair on global
+routes and on extracted wires the rest.
 
 Of the slice's 28,013 synthesized cells 27,358 remain, since repair removed
 655 gates and added 552 remapped ones. The clock stage copied four clock

@@ -38,3 +38,10 @@ top-signoff-2,1711be4 on the layout of top-route-8 (RTL of 1e6a237),rop_top,sign
 top-route-9,331d8bf on the slice views of slice-signoff-4,rop_top,final,0.0066,0.0,0.0166,0,0,,port register trim in the clock stage: project skew check 22.9 ps against 31.8; sign-off setup -2.4 ps on scan_in[33] into u_slice_7 (run stopped after the slack check)
 top-route-10,33fc547 on the slice views of slice-signoff-4,rop_top,final,0.0109,0.0,0.0166,0,0,,15 ps setup margin in the ECO and M8/M9 mesh 2.0 um on 7.2: layout of top-signoff-3
 top-signoff-3,33fc547 on the layout of top-route-10 (RTL of 1e6a237),rop_top,sign-off,0.0003,0.0,0.0155,0,0,225469,recorded whole run: SIGNOFF OPEN with 27 checks passing; power and ir stop on the locked SRAM power entries (tool rows)
+top-route-11,799bef6's grid with the scan inputs as false setup paths in func (working tree),rop_top,final,0.0397,0.0,0.0153,0,0,,dense M6 over the slices and 16 um bump pads; the slices' grid with no halo at all had left 176 V6 cut-spacing markers
+top-grid-check,the same working tree on the layout of top-route-11 with the slice of slice-signoff-4,rop_top,sign-off,0.0276,0.0,0.0148,0,0,225469,whole run not recorded: 28 pass; drop 1.73% VDD and 1.68% VSS; crossings failed on the scan inputs' false path (now a multicycle) and record was not written
+slice-signoff-5,clean clone of b5ef5e2 (RTL of 1e6a237),rop_slice,sign-off,0.0244,0.0,0.0125,0,0,20407,clean run part one: recorded whole run SIGNOFF PASS; layout byte for byte that of slice-signoff-4
+top-signoff-4,clean clone of b5ef5e2 (RTL of 1e6a237),rop_top,sign-off,0.0716,0.0,0.0151,0,0,225469,clean run part two: recorded whole run SIGNOFF PASS with drop 1.726% and 1.678%; project skew check 34.1 ps against 30 (all other checks pass)
+top-route-12,b5ef5e2 with four trim passes (working tree),rop_top,final,0.0788,0.0,0.0159,0,0,,skew check 32.3 ps: early side closed and column 0 spine registers 32 ps late
+top-route-13,b5ef5e2 with a trim pass in the ECO stage (working tree),rop_top,final,0.0768,0.0,0.0155,0,0,,skew check 32.8 ps: the pass saw no wires (extraction not read back) and delayed the wrong drivers
+top-route-14,2eaee6f,rop_top,final,0.0767,0.0,0.0156,0,0,,trim pass in the ECO stage on the extraction read back as a SPEF: skew check 18.7 ps

@@ -165,3 +165,7 @@ slices. The constraints now time them against the shift period with a
 multicycle path instead, and ``crossings`` passed on that alone
 (``--only crossings``). Current density, package resistance and dynamic drop
 were not analysed.
+
+The clean run of commit b5ef5e2, with the multicycle paths, read 1.726%
+(VDD) and 1.678% (VSS) on its own layout (*Sign-off of the top from a clean
+checkout*).

@@ -20,69 +20,60 @@ have notes of their own in `doc/`. Runs that decided something are recorded in
 
 ## Status
 
-The slice figures come from its recorded sign-off run (*Second recorded
-sign-off run of the slice*) on commit 7c39c2c, with the layout that the flow
-of that commit built from an empty build folder at four threads. The flow of
-the current commit builds the same slice layout and views (same DEF, LEF and
-Liberty). The top's come from its recorded run (*Third recorded sign-off run
-of the top*) on commit 33fc547, with the top layout that commit's flow built
-at four threads on those slice views. Both records are in
-`runs/signoff.csv`. Project checks (`check-*`) ran with `make checks` on the
+The figures come from one run of `make signoff` on a fresh clone of commit
+b5ef5e2 with an empty build folder, at four threads for the layout (*Sign-off
+of the slice from a clean checkout*, *Sign-off of the top from a clean
+checkout*). It built both levels to GDS, ran the sign-off command on each with
+`--record` (both in `runs/signoff.csv`) and ran every project check on the
 same final views. The RTL is that of commit 1e6a237 throughout.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | sustained fill rate | 31.95 samples per clock or more | 32.0 | bench `+test=workload` | met |
 | new tiles, touched once | about 7.1 samples per clock (bound, no limit) | 5.27 | bench `+test=newtiles` | recorded |
-| slice setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 1.111 ns, slack 0 or more | +0.024 ns, both modes | slice-signoff-4 | met |
-| slice hold at FF, 8 ps | slack 0 or more | +0.0125 ns | slice-signoff-4 | met |
-| slice clock | port skew 55.6 ps, slew 60 ps at TT | port skew 25.3 ps; slew 54.4 ps | slice-signoff-4 | met |
-| slice limits, routing, DRC, LVS | clean | 0 pins over a limit, 0 router markers, DRC and LVS pass | slice-signoff-4 | met |
-| slice static drop | 1.0% per rail | VDD 0.776%, VSS 0.907% | slice-signoff-4 | met |
-| slice power on the workload | recorded | 42.16 mW, 33.25 mW of it in SRAMs | slice-signoff-4 | recorded |
-| top setup and hold | as the slice | setup +0.0003 ns at SS (a scan input into a far slice), hold +0.0155 ns at FF, both modes; 0 pins over a limit, DRC and LVS pass | top-signoff-3 | met |
-| top clock | port skew 55.6 ps, slew 60 ps at TT | port skew 23.6 ps; slew 36.1 ps | top-signoff-3 | met |
-| top gate-level simulation | every bench run from three random starts and all ones | all pass, synthesized and final netlist | top-signoff-3 | met |
-| top power and static drop | top 2.0% per rail from bumps on a 50 um grid | the command stops on the locked SRAM power entries; our check reads 1.457% (VDD) and 1.729% (VSS), 351.7 mW in all | top-signoff-3, check-top-ir | open (command), met (own check) |
-| flat timing across the hierarchy | slack 0 or more between registers, func and shift, SS and FF | func: setup +10.4 ps, hold +15.1 ps; shift: setup +168.7 ps, hold +15.1 ps | check-flat-timing | met |
+| slice setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 1.111 ns, slack 0 or more | +0.024 ns (func), +8.91 ns (shift) | slice-signoff-5 | met |
+| slice hold at FF, 8 ps | slack 0 or more | +0.0125 ns | slice-signoff-5 | met |
+| slice clock | port skew 55.6 ps, slew 60 ps at TT | port skew 25.3 ps; slew 54.4 ps | slice-signoff-5 | met |
+| slice limits, routing, DRC, LVS | clean | 0 pins over a limit, 0 router markers, DRC and LVS pass | slice-signoff-5 | met |
+| slice static drop | 1.0% per rail | VDD 0.776%, VSS 0.907% | slice-signoff-5 | met |
+| slice power on the workload | recorded | 42.16 mW, 33.25 mW of it in SRAMs | slice-signoff-5 | recorded |
+| top setup and hold | as the slice | setup +0.0716 ns (func), +0.220 ns (shift) at SS; hold +0.0151 ns at FF; 0 pins over a limit, DRC and LVS pass | top-signoff-4 | met |
+| top clock | port skew 55.6 ps, slew 60 ps at TT | port skew 27.4 ps; slew 44.4 ps | top-signoff-4 | met |
+| top power on the workload | recorded | 349.2 mW, each slice at its own 42.16 mW | top-signoff-4 | recorded |
+| top static drop | 2.0% per rail from 16 um bump pads on a 50 um grid | VDD 1.726%, VSS 1.678% (with the slice's, 2.50% and 2.59% of 3%) | top-signoff-4 | met |
+| top gate-level simulation | every bench run from three random starts and all ones | all pass, synthesized and final netlist | top-signoff-4 | met |
+| outlines | slice at most 20,410 um2, top at most 225,500 um2 | 20,407 um2 (174.96 x 116.64), 225,469 um2 (792.29 x 284.58) | slice-signoff-5, top-signoff-4 | met |
+| flat timing across the hierarchy | slack 0 or more between registers, func and shift, SS and FF | func: setup +10.4 ps, hold +15.1 ps; shift: setup +196.8 ps, hold +15.1 ps | check-flat-timing | met |
 | cell list | no cell outside the approved list, clock tree and hold buffers included | 0 at both levels, synthesized and final netlists | check-cells | met |
 | SLVT share | 35% per level at most | slice 10.5%, top 7.9% | check-slvt | met |
 | flops behind clock gates | 95% per level at least | slice 99.98%, top 95.80% | check-gating | met |
-| clock skew at port registers and slice pins | 30 ps from the mean | slice 19.8 ps, top 22.5 ps, slice clock pins 1.8 ps apart | check-skew | met |
+| clock skew at port registers and slice pins | 30 ps from the mean | slice 19.8 ps, top **34.1 ps**, slice clock pins 2.4 ps apart | check-skew | **missed at the top** |
 | scan shift | every chain shifts a pattern unchanged | 36 chains pass | check-scan | met |
 | reset from all X | no control output unknown after reset | 0 at both levels, RTL and final netlist | check-xreset | met |
-| idle power | 15% of the sustained workload's at most | 5.71% (6.81 mW idle against 119.22 mW, standard cells) | check-idle-power | met |
-| slice outline | 3:2, 54% starting utilization, pins on the north edge, M1 to M5 | 174.96 x 116.64 um, 54.8% at the floorplan, 59.8% routed | check-utilization, slice-signoff-4 | met |
-| top outline | two rows of four, channels 12 um at most, signals to M7 | 792.3 x 284.6 um, channels 10.37 um | top-signoff-3 | met |
-| slice cells | estimate 26,000 (ceiling 52,000) | 28,013 synthesized, 35,994 placed | slice-signoff-4 | met |
-| top cells | estimate 14,000 (ceiling 28,000) | 22,758 with the slice's timing view; 29,768 with the slice as a black box (CI synthesis) | top-signoff-3 | recorded |
-| instances in all | about 222,000 | 246,796 cells in all levels (62,856 placed at the top) | slice-signoff-4, top-signoff-3 | recorded |
-| coverage | 90% of lines and branches per level | slice 100% and 99.8% (99.7% and 99.5% by the top's bench alone); top 99.4% and 99.4% | slice-signoff-4, top-signoff-3 | met |
-| mutants | 85% of all, 70% of control | slice 93.3% and 100% (90% and 95% by the top's bench alone); top 100% and 95% | slice-signoff-4, top-signoff-3 | met, survivors listed |
+| idle power | 15% of the sustained workload's at most | 5.81% (6.94 mW idle against 119.38 mW, standard cells) | check-idle-power | met |
+| slice utilization | 54% at the floorplan | 54.8% | check-utilization | met |
+| cells | slice estimate 26,000, top 14,000; about 222,000 in all | slice 28,013 synthesized and 35,994 placed; top 22,758 and 64,671; 246,796 in all levels | slice-signoff-5, top-signoff-4, check-kinds | recorded |
+| coverage | 90% of lines and branches per level | slice 100% and 99.8%; top 99.4% and 99.4% | slice-signoff-5, top-signoff-4 | met |
+| mutants | 85% of all, 70% of control | slice 93.3% and 100%; top 100% and 95% | slice-signoff-5, top-signoff-4 | met, survivors listed |
 
-Closed: the specification, protocol models, reference model, RTL and
-testbenches, constraints of both modes, cell list, and both levels to routed
-GDS with fill, their hand-off views (slice GDS, LEF, Liberty for each corner,
-netlist and SPEF; top GDS, netlist, SPEF and SDC), scan chains, clock trees,
-a whole recorded sign-off run of each level, every project check, and
-coverage in CI. The slice's run ends in `SIGNOFF PASS`.
+Both levels end in `SIGNOFF PASS`, and `signoff/pending` is empty. Every
+project check passed but the top's port-register skew, which read 34.1 ps
+against the project's 30 ps (sign-off's own bound on the same registers,
+55.6 ps, read 27.4 ps). The cause was a group of twelve spine registers that
+routing left 31 ps early after the clock stage's trim. Commit 2eaee6f trims
+once more on the routed wires, and on the top's layout alone the check then
+reads 18.7 ps. That commit has not had its own clean run here, so the design
+is not signed off.
 
-Open, each with its row in `signoff/pending`: the top's power and static
-drop in the sign-off command. The top's locked limits give a power to each of
-the four SRAM kinds, which stand inside the hardened slice, and the command
-stops because they are not macros of the top's layout. Our own drop check of
-the top grid (`check-top-ir`) stands in and passes. The top's run therefore
-ends in `SIGNOFF OPEN`, not `PASS`. Two slice mutants survive (3 and 27, both
-argued equivalent at the slice's pins in *Coverage in the bench runs, and the
-mutant survivors*), and one of the top's (97, fill beats numbered above 8,
-which no port shows).
+Two slice mutants survive (3 and 27, both argued equivalent at the slice's
+pins in *Coverage in the bench runs, and the mutant survivors*), and one of
+the top's (97, fill beats numbered above 8, which no port shows). The RTL is
+frozen at commit 1e6a237 (*Marettimo-ROP plan*, RTL freeze).
 
-The RTL is frozen at commit 1e6a237 (*Marettimo-ROP plan*, RTL freeze). The
-top's gate-level runs needed no RTL change: the bench now turns the design's
-assertions on only after the first core reset, since before it the slices'
-state and reset synchronizers hold power-up values.
-
-The design is not signed off.
+Not run or not judged: dynamic drop, current density and package resistance;
+the SRAMs' power, which rests on typical-only estimates; flat timing in the
+open timer, which drops the gated registers in shift (*Flat timing in shift:
+router against the open timer*).
 
 ## Build and test
 
@@ -103,7 +94,7 @@ folder before the first build if the checkout should stay small.
 | `make doc-images` | the layout pictures in `doc/images/` |
 | `make checks` | the project checks of *Project checks* |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project checks; `SIGNOFF_FLAGS=--record` records both levels |
 
 Only `SIGNOFF PASS` from `signoff run` is signed off. What is not met stands in
 `signoff/pending` with its figure.
