@@ -95,16 +95,26 @@ Cell list
 
 ``scripts/cell_audit.tcl`` counts the instances of each netlist by master,
 with the levels of hierarchy multiplied out, and looks every master up in the
-approved list that ``scripts/cell_list.tcl`` writes to ``build/cells/``. Each
-level's synthesized and final netlists are read, so the clock tree, the hold
-buffers and every repair cell are audited along with the cells of synthesis.
-Macros (the four SRAM masters and, at the top, ``rop_slice``) and the
-physical cells (taps, fillers and decaps) are passed by name.
+approved list that ``scripts/cell_list.tcl`` writes to ``build/cells/``
+(*Cell list* gives the rules and the latest counts). Each level's
+synthesized, placed and final netlists are read, so the scan flops, the clock
+tree, the hold buffers and every repair cell are audited along with the cells
+of synthesis. The placed netlist (``build/LEVEL/place.v``, variable
+``PLACED_NETLIST_LEVEL``) is the place stage's, after scan insertion. Macros
+(the four SRAM masters and, at the top, ``rop_slice``) and the physical cells
+(taps, fillers and decaps) are passed by name.
 
 The final DEF is read as well. Every buffer or inverter that drives a net
 marked ``USE CLOCK`` must be on ``clock_tree.txt``, which holds the RVT and
 LVT buffers and inverters of drive x2 and up. A layout in which no buffer
 drives a clock net fails, because then the tree was not found.
+
+For every file the script prints a table on lines that begin with
+``cells: by type``. It counts the cells by family (flop, scan flop, latch,
+clock gate, buffer, inverter, logic gate, tie, tap, filler and macro) and by
+flavour (R, L and SL), then gives the SLVT share and the instances off the
+approved list of that file. The family is taken from the master's name, and a
+master that is neither a kit cell nor a macro is counted as ``other``.
 
 ``cells_off_list_LEVEL`` counts the instances off the approved list over all
 files read, and ``clock_cells_off_list_LEVEL`` the tree cells off the
@@ -118,7 +128,8 @@ SLVT share
 counts the SLVT instances among its standard cells, by instance and not by
 area, with macros and physical cells left out. At the top the slices' cells
 belong to the slice's count. The share must be at most 35%. The synthesized
-netlist is not judged, since repair adds the SLVT cells after it.
+and placed netlists are not judged, since repair adds SLVT cells up to the
+end of the flow, but ``check-cells-LEVEL`` prints their shares.
 
 Scan shift
 ----------
@@ -205,9 +216,47 @@ runs of this check use copies of the kit models as plain modules without
 timing (``build/checks/cells/activity_cells.v``). The timing engine does not
 undo the escapes in names that hold brackets and ``$``, so they are removed
 from both files before they are read. The recorded windows start and end
-within 0.1 ns of the bench's, which prints its times to that step. The
-simulation has no delays, so glitches are not counted. The idle window follows
-a reset, not a stretch of traffic.
+within 0.1 ns of the bench's, which prints its times to that step.
+
+In the same session and from the same two files, the script also gives the
+power of each level. Before the table it names the corner (TT) and the window
+of each file: the workload's starts at the RTL run's ``window_start_ns``
+(``POWER_WORKLOAD_START_NS``, read from ``window.txt``), the idle one at
+``IDLE_START_NS`` (1000 ns), and each is as long as its file's duration. The
+rows are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - cells
+   * - ``top``
+     - the top's own standard cells
+   * - ``u_slice_0`` to ``u_slice_7``
+     - the standard cells of one slice, its SRAMs left out
+   * - ``slices``
+     - the eight slices together
+   * - ``all``
+     - the whole top, as in ``idle_power_pct``
+
+Each row gives the workload and idle power in mW and the idle share. The
+slices are found by their master. The check fails if the power report leaves
+out a cell of a level, or if the levels do not add up to the whole top within
+0.1%. Only ``idle_power_pct`` is judged.
+
+The figure leaves out:
+
+* the SRAMs, whose power is printed beside the standard cells but not counted.
+  Their views are typical-only estimates.
+* every corner but the typical one (0.7 V, 25 C). Leakage, the largest idle
+  share at 100 C, is taken at 25 C.
+* glitches, since the simulation has no delays.
+* the switching of nets driven straight from a top input port, the clock's
+  root net among them, since no cell of the design drives them. The clock's
+  path to the top's clock port lies outside the design altogether.
+* taps, fillers and decaps, which have no power views. The taps are read as
+  empty boxes, and the fillers and decaps are not in the netlists.
+* idle after traffic, since the idle window follows a reset.
 
 Skew and insertion delay
 ------------------------
@@ -279,6 +328,12 @@ Each check fails on its case in ``tests/cases/``:
      - removed cells and an unknown macro, and an SLVT buffer and a delay
        cell on clock nets
      - ``cells_off_list_rop_slice 6``, ``clock_cells_off_list_rop_slice 2``
+   * - cell list, placed netlist
+     - ``cell_audit_bad_scan.v`` as ``PLACED_NETLIST_rop_slice``, on a
+       finished build
+     - an SLVT scan flop, a falling-edge scan flop and a high-transparent
+       lockup latch
+     - ``cells_off_list_rop_slice 3``
    * - SLVT share
      - ``slvt_share_bad.v``
      - three SLVT cells of seven, all on the list
@@ -305,7 +360,8 @@ Each check fails on its case in ``tests/cases/``:
      - ``flat_setup_slack_ps_func -80.2``
    * - idle power
      - ``hier_slice.v``, ``hier_top.v``, their SPEF, ``hier_top.sdc`` and
-       ``hier_activity.saif`` for both windows
+       ``hier_activity.saif`` for both windows, which start at 0
+       (``POWER_WORKLOAD_START_NS=0 IDLE_START_NS=0``)
      - idle power equal to the workload's
      - ``idle_power_pct 100.00``
    * - cells by kind

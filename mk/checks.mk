@@ -170,6 +170,7 @@ POWER_WORKLOAD_SCOPE ?= rop_tb/dut
 POWER_IDLE_SAIF ?= $(POWER_DIR)/idle.saif
 POWER_IDLE_SCOPE ?= idle_power_tb/dut
 IDLE_START_NS ?= 1000
+POWER_WORKLOAD_START_NS ?= $$(sed -n 1p $(POWER_DIR)/window.txt)
 
 # The timing engine's reader keeps the escapes of names that hold brackets and
 # '$', and then finds no such instance, so they are removed. A name with '/'
@@ -225,6 +226,7 @@ check-idle-power: $(POWER_WORKLOAD_SAIF) $(POWER_IDLE_SAIF)
 		SLICE_SPEF=$(POWER_SLICE_SPEF) TOP_SPEF=$(POWER_TOP_SPEF) SDC_FILE=$(POWER_SDC) \
 		WORKLOAD_SAIF=$(POWER_WORKLOAD_SAIF) WORKLOAD_SCOPE=$(POWER_WORKLOAD_SCOPE) \
 		IDLE_SAIF=$(POWER_IDLE_SAIF) IDLE_SCOPE=$(POWER_IDLE_SCOPE) FLOW_HOME=$(FLOW_HOME) \
+		WORKLOAD_START_NS=$(POWER_WORKLOAD_START_NS) IDLE_START_NS=$(IDLE_START_NS) \
 		timeout $(CHECK_TIMEOUT_S) $(CHECK_PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/idle_power.tcl \
 		> $(POWER_DIR)/power.log 2>&1; \
 		$(call verdict,$(POWER_DIR)/power.log,power: )
@@ -244,10 +246,12 @@ check-utilization-rop_slice:
 
 # CELL LIST AND SLVT SHARE
 
-# Every netlist of a level is audited, and the final layout too, whose clock
-# nets show which buffers and inverters the tree builder used.
+# The synthesized, placed and final netlists of a level are audited, and the
+# final layout too, whose clock nets show which buffers and inverters the tree
+# builder used. The placed netlist is the first with scan flops.
 define cell_rules
-CELL_NETLISTS_$(1) ?= $$(NETLIST_$(1)) $$(FINAL_NETLIST_$(1))
+PLACED_NETLIST_$(1) ?= $(BUILD)/$(1)/place.v
+CELL_NETLISTS_$(1) ?= $$(NETLIST_$(1)) $$(PLACED_NETLIST_$(1)) $$(FINAL_NETLIST_$(1))
 CELL_DEF_$(1) ?= $$(FINAL_DEF_$(1))
 SLVT_NETLIST_$(1) ?= $$(FINAL_NETLIST_$(1))
 

@@ -157,6 +157,64 @@ proc is_macro {type} {
     return 0
 }
 
+# FAMILY AND VT
+
+set families {flop {scan flop} latch {clock gate} buffer inverter {logic gate} tie tap filler macro}
+set vts {R L SL}
+
+# Decided by the kit's name stem, so HB delay cells count as buffers and
+# decaps as fillers. A name of no kit stem and no macro pattern is "other".
+proc family_of {type} {
+    if {[is_macro $type]} { return macro }
+    if {![string match *_ASAP7_75t_* $type]} { return other }
+    switch -regexp -- [lindex [split $type _] 0] {
+        {^SDF}            { return "scan flop" }
+        {^DFF}            { return flop }
+        {^(DLL|DHL)}      { return latch }
+        {^ICG}            { return "clock gate" }
+        {^(BUF|HB)}       { return buffer }
+        {^(INV|CKINV)}    { return inverter }
+        {^TIE}            { return tie }
+        {^TAPCELL}        { return tap }
+        {^(FILLER|DECAP)} { return filler }
+    }
+    return "logic gate"
+}
+
+proc vt_of {type} {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $type -> vt]} { return $vt }
+    return ""
+}
+
+proc print_table {path counts logic_by_vt off_list slvt_pct} {
+    global families vts
+    set file [file join {*}[lrange [file split $path] end-1 end]]
+    set width [expr {max(20, [string length $file])}]
+    set table [dict create]
+    dict for {type count} $counts {
+        foreach row [list [family_of $type] all] {
+            dict incr table $row,[vt_of $type] $count
+            dict incr table $row,total $count
+        }
+    }
+    set rows $families
+    if {[dict exists $table other,total]} { lappend rows other }
+
+    puts [format "cells: by type %-*s %-11s %7s %7s %7s %7s" $width file family {*}$vts total]
+    foreach row [concat $rows all] {
+        set line [format "cells: by type %-*s %-11s" $width $file $row]
+        foreach column [concat $vts total] {
+            append line [format " %7d" [expr {[dict exists $table $row,$column] ? [dict get $table $row,$column] : 0}]]
+        }
+        puts $line
+    }
+
+    set vt_counts [lmap vt $vts { format "%s %d" $vt [expr {[dict exists $logic_by_vt $vt] ? [dict get $logic_by_vt $vt] : 0}] }]
+    puts [format "cells: by type %-*s without taps, fillers and macros %s, SLVT %.1f%%" \
+        $width $file [join $vt_counts ", "] $slvt_pct]
+    puts [format "cells: by type %-*s off the approved list %d" $width $file $off_list]
+}
+
 # AUDIT
 
 set off_list 0
@@ -182,10 +240,13 @@ foreach path $netlists {
     set slvt 0
     set macros 0
     set misses {}
+    set file_off_list 0
+    set logic_by_vt [dict create]
     dict for {type count} $counts {
         if {[dict exists $physical $type]} continue
         if {[string match *_ASAP7_75t_* $type]} {
             incr logic $count
+            dict incr logic_by_vt [vt_of $type] $count
             if {[string match *_ASAP7_75t_SL $type]} { incr slvt $count }
         }
         if {[dict exists $approved $type]} continue
@@ -193,13 +254,15 @@ foreach path $netlists {
             incr macros $count
         } else {
             lappend misses "$type ($count)"
-            incr off_list $count
+            incr file_off_list $count
         }
     }
+    incr off_list $file_off_list
     set slvt_pct [expr {$logic ? 100.0 * $slvt / $logic : 0.0}]
     set worst_slvt_pct [expr {max($worst_slvt_pct, $slvt_pct)}]
     puts [format "cells: %s: %d cells, %d SLVT (%.1f%%), %d macros" $path $logic $slvt $slvt_pct $macros]
     foreach miss [lsort $misses] { puts "cells: $path: not on the approved list: $miss" }
+    print_table $path $counts $logic_by_vt $file_off_list $slvt_pct
 
     if {$layout} {
         incr layouts
