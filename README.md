@@ -44,7 +44,7 @@ same final views. The RTL is that of commit 1e6a237 throughout.
 | top gate-level simulation | every bench run from three random starts and all ones | all pass, synthesized and final netlist | top-signoff-4 | met |
 | outlines | slice at most 20,410 um2, top at most 225,500 um2 | 20,407 um2 (174.96 x 116.64), 225,469 um2 (792.29 x 284.58) | slice-signoff-5, top-signoff-4 | met |
 | flat timing across the hierarchy | slack 0 or more between registers, func and shift, SS and FF | func: setup +10.4 ps, hold +15.1 ps; shift: setup +196.8 ps, hold +15.1 ps | check-flat-timing | met |
-| cell list | no cell outside the approved list, clock tree and hold buffers included | 0 at both levels, synthesized and final netlists | check-cells | met |
+| cell list | no cell outside the approved list, clock tree and hold buffers included | 0 at both levels, synthesized, placed and final netlists (*Cell list*) | check-cells | met |
 | SLVT share | 35% per level at most | slice 10.5%, top 7.9% | check-slvt | met |
 | flops behind clock gates | 95% per level at least | slice 99.98%, top 95.80% | check-gating | met |
 | clock skew at port registers and slice pins | 30 ps from the mean | slice 19.8 ps, top **34.1 ps**, slice clock pins 2.4 ps apart | check-skew | **missed at the top** |
@@ -70,6 +70,13 @@ pins in *Coverage in the bench runs, and the mutant survivors*), and one of
 the top's (97, fill beats numbered above 8, which no port shows). The RTL is
 frozen at commit 1e6a237 (*Marettimo-ROP plan*, RTL freeze).
 
+The hand-off views of both levels are built by `make handoff` (*Hand-off
+views*), and *Marettimo-ROP integration* gives the notes for the GPU. Their
+Liberty check holds the top's views within 2.6 ps of flat timing, but the
+slice's miss by up to 10.3 ps on seven inputs whose first cell is a hold
+buffer far from its pin, so `make check-liberty` fails. No release has been
+made.
+
 Not run or not judged: dynamic drop, current density and package resistance;
 the SRAMs' power, which rests on typical-only estimates; flat timing in the
 open timer, which drops the gated registers in shift (*Flat timing in shift:
@@ -90,7 +97,9 @@ folder before the first build if the checkout should stay small.
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 | `make place-rop_slice`, `make place-rop_top` | synthesis, floorplan, power grid, scan and global placement |
 | `make finish-rop_slice`, `make finish-rop_top` | clock tree, routing, ECO, fill and GDS |
-| `make views-rop_slice`, `make views-rop_top` | the hand-off views: slice LEF, Liberty for each corner, netlist and SPEF; top SDC |
+| `make views-rop_slice`, `make views-rop_top` | the slice's LEF and Liberty for each corner, which the top is built with, and the top's SDC |
+| `make handoff` | every hand-off view of both levels into `build/handoff/` with a manifest (*Hand-off views*); views are never committed |
+| `make check-liberty` | each level's Liberty views against flat timing of the final netlists, within 5 ps |
 | `make doc-images` | the layout pictures in `doc/images/` |
 | `make checks` | the project checks of *Project checks* |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
