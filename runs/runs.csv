@@ -45,3 +45,5 @@ top-signoff-4,clean clone of b5ef5e2 (RTL of 1e6a237),rop_top,sign-off,0.0716,0.
 top-route-12,b5ef5e2 with four trim passes (working tree),rop_top,final,0.0788,0.0,0.0159,0,0,,skew check 32.3 ps: early side closed and column 0 spine registers 32 ps late
 top-route-13,b5ef5e2 with a trim pass in the ECO stage (working tree),rop_top,final,0.0768,0.0,0.0155,0,0,,skew check 32.8 ps: the pass saw no wires (extraction not read back) and delayed the wrong drivers
 top-route-14,2eaee6f,rop_top,final,0.0767,0.0,0.0156,0,0,,trim pass in the ECO stage on the extraction read back as a SPEF: skew check 18.7 ps
+slice-signoff-6,clean clone of 2eaee6f (RTL of 1e6a237),rop_slice,sign-off,0.0244,0.0,0.0125,0,0,20407,second clean run part one: recorded whole run SIGNOFF PASS; layout as in slice-signoff-5
+top-signoff-5,clean clone of 2eaee6f (RTL of 1e6a237),rop_top,sign-off,0.0713,0.0,0.0152,0,0,225469,second clean run part two: recorded whole run SIGNOFF PASS; every project check passes (top skew 18.7 ps)

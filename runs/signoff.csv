@@ -23,17 +23,17 @@ rop_top,bench_new_tile_samples_per_clock,5.269
 rop_top,bench_samples_per_clock,32
 rop_top,bench_window_end_ns,6656.6
 rop_top,bench_window_start_ns,2212.6
-rop_top,cell_area_um2,8947.69
+rop_top,cell_area_um2,8956.36
 rop_top,core_area_um2,224369
 rop_top,die_area_um2,225469
 rop_top,excepted_endpoints,1488
 rop_top,exceptions,18
-rop_top,hold_slack_ns,0.015053
+rop_top,hold_slack_ns,0.015161
 rop_top,max_delays_ns,11.111
 rop_top,multicycles,17
 rop_top,period_ns,1.111
-rop_top,power_mw,349.201
-rop_top,setup_slack_ns,0.071577
+rop_top,power_mw,349.205
+rop_top,setup_slack_ns,0.071293
 rop_top,synth_cells,22758
 rop_top,timed_endpoints,56300
-rop_top,wire_length_um,1.02464e+06
+rop_top,wire_length_um,1.02478e+06

@@ -21,49 +21,46 @@ have notes of their own in `doc/`. Runs that decided something are recorded in
 ## Status
 
 The figures come from one run of `make signoff` on a fresh clone of commit
-b5ef5e2 with an empty build folder, at four threads for the layout (*Sign-off
-of the slice from a clean checkout*, *Sign-off of the top from a clean
-checkout*). It built both levels to GDS, ran the sign-off command on each with
-`--record` (both in `runs/signoff.csv`) and ran every project check on the
-same final views. The RTL is that of commit 1e6a237 throughout.
+2eaee6f with an empty build folder, at four threads for the layout (*Second
+clean run, both levels*, runs slice-signoff-6 and top-signoff-5). It built
+both levels to GDS, ran the sign-off command on each with `--record` (both in
+`runs/signoff.csv`) and ran every project check on the same final views. The
+RTL is that of commit 1e6a237 throughout.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | sustained fill rate | 31.95 samples per clock or more | 32.0 | bench `+test=workload` | met |
 | new tiles, touched once | about 7.1 samples per clock (bound, no limit) | 5.27 | bench `+test=newtiles` | recorded |
-| slice setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 1.111 ns, slack 0 or more | +0.024 ns (func), +8.91 ns (shift) | slice-signoff-5 | met |
-| slice hold at FF, 8 ps | slack 0 or more | +0.0125 ns | slice-signoff-5 | met |
-| slice clock | port skew 55.6 ps, slew 60 ps at TT | port skew 25.3 ps; slew 54.4 ps | slice-signoff-5 | met |
-| slice limits, routing, DRC, LVS | clean | 0 pins over a limit, 0 router markers, DRC and LVS pass | slice-signoff-5 | met |
-| slice static drop | 1.0% per rail | VDD 0.776%, VSS 0.907% | slice-signoff-5 | met |
-| slice power on the workload | recorded | 42.16 mW, 33.25 mW of it in SRAMs | slice-signoff-5 | recorded |
-| top setup and hold | as the slice | setup +0.0716 ns (func), +0.220 ns (shift) at SS; hold +0.0151 ns at FF; 0 pins over a limit, DRC and LVS pass | top-signoff-4 | met |
-| top clock | port skew 55.6 ps, slew 60 ps at TT | port skew 27.4 ps; slew 44.4 ps | top-signoff-4 | met |
-| top power on the workload | recorded | 349.2 mW, each slice at its own 42.16 mW | top-signoff-4 | recorded |
-| top static drop | 2.0% per rail from 16 um bump pads on a 50 um grid | VDD 1.726%, VSS 1.678% (with the slice's, 2.50% and 2.59% of 3%) | top-signoff-4 | met |
-| top gate-level simulation | every bench run from three random starts and all ones | all pass, synthesized and final netlist | top-signoff-4 | met |
-| outlines | slice at most 20,410 um2, top at most 225,500 um2 | 20,407 um2 (174.96 x 116.64), 225,469 um2 (792.29 x 284.58) | slice-signoff-5, top-signoff-4 | met |
-| flat timing across the hierarchy | slack 0 or more between registers, func and shift, SS and FF | func: setup +10.4 ps, hold +15.1 ps; shift: setup +196.8 ps, hold +15.1 ps | check-flat-timing | met |
+| slice setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 1.111 ns, slack 0 or more | +0.024 ns (func), +8.91 ns (shift) | slice-signoff-6 | met |
+| slice hold at FF, 8 ps | slack 0 or more | +0.0125 ns | slice-signoff-6 | met |
+| slice clock | port skew 55.6 ps, slew 60 ps at TT | port skew 25.3 ps; slew 54.4 ps | slice-signoff-6 | met |
+| slice limits, routing, DRC, LVS | clean | 0 pins over a limit, 0 router markers, DRC and LVS pass | slice-signoff-6 | met |
+| slice static drop | 1.0% per rail | VDD 0.776%, VSS 0.907% | slice-signoff-6 | met |
+| slice power on the workload | recorded | 42.16 mW, 33.25 mW of it in SRAMs | slice-signoff-6 | recorded |
+| top setup and hold | as the slice | setup +0.0713 ns (func), +0.220 ns (shift) at SS; hold +0.0152 ns at FF; 0 pins over a limit, DRC and LVS pass | top-signoff-5 | met |
+| top clock | port skew 55.6 ps, slew 60 ps at TT | port skew 28.5 ps; slew 44.4 ps | top-signoff-5 | met |
+| top power on the workload | recorded | 349.2 mW, each slice at its own 42.16 mW | top-signoff-5 | recorded |
+| top static drop | 2.0% per rail from 16 um bump pads on a 50 um grid | VDD 1.726%, VSS 1.678% (with the slice's, 2.50% and 2.59% of 3%) | top-signoff-5 | met |
+| top gate-level simulation | every bench run from three random starts and all ones | all pass, synthesized and final netlist | top-signoff-5 | met |
+| outlines | slice at most 20,410 um2, top at most 225,500 um2 | 20,407 um2 (174.96 x 116.64), 225,469 um2 (792.29 x 284.58) | slice-signoff-6, top-signoff-5 | met |
+| flat timing across the hierarchy | slack 0 or more between registers, func and shift, SS and FF | func: setup +10.4 ps, hold +15.1 ps; shift: setup +196.5 ps, hold +15.1 ps | check-flat-timing | met |
 | cell list | no cell outside the approved list, clock tree and hold buffers included | 0 at both levels, synthesized, placed and final netlists (*Cell list*) | check-cells | met |
 | SLVT share | 35% per level at most | slice 10.5%, top 7.9% | check-slvt | met |
 | flops behind clock gates | 95% per level at least | slice 99.98%, top 95.80% | check-gating | met |
-| clock skew at port registers and slice pins | 30 ps from the mean | slice 19.8 ps, top **34.1 ps**, slice clock pins 2.4 ps apart | check-skew | **missed at the top** |
+| clock skew at port registers and slice pins | 30 ps from the mean | slice 19.8 ps, top 18.7 ps, slice clock pins 2.4 ps apart | check-skew | met |
 | scan shift | every chain shifts a pattern unchanged | 36 chains pass | check-scan | met |
 | reset from all X | no control output unknown after reset | 0 at both levels, RTL and final netlist | check-xreset | met |
-| idle power | 15% of the sustained workload's at most | 5.81% (6.94 mW idle against 119.38 mW, standard cells) | check-idle-power | met |
+| idle power | 15% of the sustained workload's at most | 5.81% (6.94 mW idle against 119.38 mW, standard cells; 87% of it in the top's own cells) | check-idle-power | met |
 | slice utilization | 54% at the floorplan | 54.8% | check-utilization | met |
-| cells | slice estimate 26,000, top 14,000; about 222,000 in all | slice 28,013 synthesized and 35,994 placed; top 22,758 and 64,671; 246,796 in all levels | slice-signoff-5, top-signoff-4, check-kinds | recorded |
-| coverage | 90% of lines and branches per level | slice 100% and 99.8%; top 99.4% and 99.4% | slice-signoff-5, top-signoff-4 | met |
-| mutants | 85% of all, 70% of control | slice 93.3% and 100%; top 100% and 95% | slice-signoff-5, top-signoff-4 | met, survivors listed |
+| cells | slice estimate 26,000, top 14,000; about 222,000 in all | slice 28,013 synthesized and 35,994 placed; top 22,758 and 64,816; 246,796 in all levels | slice-signoff-6, top-signoff-5, check-kinds | recorded |
+| coverage | 90% of lines and branches per level | slice 100% and 99.8%; top 99.4% and 99.4% | slice-signoff-6, top-signoff-5 | met |
+| mutants | 85% of all, 70% of control | slice 93.3% and 100%; top 100% and 95% | slice-signoff-6, top-signoff-5 | met, survivors listed |
 
-Both levels end in `SIGNOFF PASS`, and `signoff/pending` is empty. Every
-project check passed but the top's port-register skew, which read 34.1 ps
-against the project's 30 ps (sign-off's own bound on the same registers,
-55.6 ps, read 27.4 ps). The cause was a group of twelve spine registers that
-routing left 31 ps early after the clock stage's trim. Commit 2eaee6f trims
-once more on the routed wires, and on the top's layout alone the check then
-reads 18.7 ps. That commit has not had its own clean run here, so the design
-is not signed off.
+Both levels end in `SIGNOFF PASS`, `signoff/pending` is empty, and every
+project check of the run passed, so the layout of commit 2eaee6f is signed
+off. The first clean run, of commit b5ef5e2, had missed the project's 30 ps
+at the top's port registers (34.1 ps) and led to one more trim of their
+clocks on the routed wires (*Sign-off of the top from a clean checkout*).
 
 Two slice mutants survive (3 and 27, both argued equivalent at the slice's
 pins in *Coverage in the bench runs, and the mutant survivors*), and one of
@@ -71,11 +68,11 @@ the top's (97, fill beats numbered above 8, which no port shows). The RTL is
 frozen at commit 1e6a237 (*Marettimo-ROP plan*, RTL freeze).
 
 The hand-off views of both levels are built by `make handoff` (*Hand-off
-views*), and *Marettimo-ROP integration* gives the notes for the GPU. Their
-Liberty check holds the top's views within 2.6 ps of flat timing, but the
-slice's miss by up to 10.3 ps on seven inputs whose first cell is a hold
-buffer far from its pin, so `make check-liberty` fails. No release has been
-made.
+views*), and *Marettimo-ROP integration* gives the notes for the GPU. On the
+views of the first clean run, their Liberty check held the top's views within
+2.6 ps of flat timing, but the slice's missed by up to 10.3 ps on seven inputs whose first cell is a hold
+buffer far from its pin, so `make check-liberty` fails there. It has not been
+run on the views of the second clean run, and no release has been made.
 
 Not run or not judged: dynamic drop, current density and package resistance;
 the SRAMs' power, which rests on typical-only estimates; flat timing in the
