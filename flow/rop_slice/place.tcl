@@ -89,6 +89,52 @@ foreach port {scan_en test_mode} {
     -net_name ${port}_buffered]
 }
 
+# PORT BUFFERS AT THEIR PINS
+# The placer drew port buffers towards the logic, inputs up to 69 um from their
+# pins and outputs up to 97 um, and hold repair made some input buffers delay
+# cells. The wire between pin and buffer then met the top's cell, and the
+# slice's timing view, which counts that wire as a lumped load, read up to
+# 10 ps off flat timing on inputs and 5 ps on outputs. Each port buffer is put
+# at its pin and held there as it is, with its pin's net, so that repair
+# buffers and delays behind it.
+set core [$block getCoreArea]
+set pin_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] getName] ne $port_buffer} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
+  lappend pin_buffers [list $inst $bterm]
+}
+detailed_placement
+set farthest 0
+foreach item $pin_buffers {
+  lassign $item inst bterm
+  set box [$inst getBBox]
+  set pin [$bterm getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2) \
+    + abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2)}]
+  set farthest [expr {max($farthest, $distance)}]
+  $inst setPlacementStatus FIRM
+}
+puts [format "place: %d port buffers held at their pins, the farthest %.1f um away" [llength $pin_buffers] \
+  [microns $farthest]]
+if {[llength $pin_buffers] == 0 || $farthest > [dbu $pin_buffer_reach]} {
+  error "port buffers must stand within $pin_buffer_reach um of their pins"
+}
+
 # PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 

@@ -43,6 +43,7 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_R
+set pin_buffer_reach 12.0          ;# um, from a port pin to its buffer, centre to centre
 set scan_chains 4
 set scan_exclude {}
 set scan_band 5.4                  ;# serpentine band height of the chains
