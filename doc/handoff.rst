@@ -83,7 +83,7 @@ Views of the top
      - ``flow/handoff/constraints.tcl``
    * - ``rop_top.bumps.csv``
      - supply bump map
-     - ``scripts/handoff_bumps.py``
+     - ``scripts/bump_grid.py --map``
 
 The kit has one RC set, so each level has one SPEF and it serves every
 corner. The manifest says so rather than listing three copies. A flat reading

@@ -43,8 +43,8 @@ handoff:
 			VIEW_LIB=$(HANDOFF_DIR).new/rop_top/rop_top_$$corner.lib VIEW_LEF=$(HANDOFF_DIR).new/rop_top/rop_top.lef,views-$$corner); \
 	done
 	@grep -h "^top views:" $(BUILD)/rop_top/logs/handoff-views-ss.log
-	@python3 scripts/handoff_bumps.py $(BUILD)/rop_top/final/rop_top.def signoff/rop_top.sources.toml \
-		$(HANDOFF_DIR).new/rop_top/rop_top.bumps.csv
+	@python3 scripts/bump_grid.py $(BUILD)/rop_top/final/rop_top.def --sources signoff/rop_top.sources.toml \
+		--map $(HANDOFF_DIR).new/rop_top/rop_top.bumps.csv
 	@python3 scripts/handoff_manifest.py $(HANDOFF_DIR).new --run "$(HANDOFF_RUN)"
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mv $(HANDOFF_DIR).new $(HANDOFF_DIR)
 	@cat $(HANDOFF_DIR)/manifest.txt

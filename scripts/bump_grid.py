@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
+import tomllib
 
 PITCH_UM = 50.0
 ORIGIN_UM = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
@@ -90,7 +92,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--toml")
     parser.add_argument("--vsrc-dir")
+    parser.add_argument("--map", help="the hand-off bump map (CSV), once --sources feeds every pad")
+    parser.add_argument("--sources", help="the sign-off power sources that the map must match")
     args = parser.parse_args()
+    if bool(args.map) != bool(args.sources):
+        fail("--map and --sources go together")
 
     die_um, straps = read_def(args.def_file)
     grid = {net: bumps(die_um, straps, net) for net in VOLTS}
@@ -111,9 +117,38 @@ def main():
                 for x, y in centres:
                     feed_points(straps, net, (x, y))
                     out.write(f"{round(x, 3)}, {round(y, 3)}, {PAD_UM}, {VOLTS[net]}\n")
+    if args.map:
+        write_map(grid, straps, args.sources, args.map, args.def_file)
     for net, centres in grid.items():
         points = sum(len(feed_points(straps, net, centre)) for centre in centres)
         print(f"bumps: {net} {len(centres)} pads of {PAD_UM:g} um, {points} feed points")
+
+
+# The bump map of the hand-off, written only where the sign-off sources feed
+# exactly the pads of this layout.
+def write_map(grid, straps, sources_path, out_path, def_file):
+    try:
+        with open(sources_path, "rb") as handle:
+            sources = tomllib.load(handle)["power"]["sources"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read the sources in {sources_path}: {error}")
+    rows = []
+    for net, centres in grid.items():
+        listed = {(layer, round(x, 3), round(y, 3)) for layer, x, y in sources.get(net, [])}
+        fed = set()
+        for x, y in centres:
+            points = feed_points(straps, net, (x, y))
+            fed.update((LAYER, px, py) for px, py in points)
+            rows.append([net, f"{x:.3f}", f"{y:.3f}", f"{PAD_UM:g}", LAYER, len(points)])
+        if listed != fed:
+            fail(f"{sources_path} does not feed {net} at the pads of {def_file}: "
+                 f"{len(listed - fed)} points off the pads, {len(fed - listed)} pad points missing")
+    with open(out_path, "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(["net", "x_um", "y_um", "pad_um", "layer", "feed_points"])
+        writer.writerows(rows)
+    counts = ", ".join(f"{sum(1 for row in rows if row[0] == net)} {net}" for net in grid)
+    print(f"bumps: map of {len(rows)} pads of {PAD_UM:g} um on {LAYER} ({counts})")
 
 
 if __name__ == "__main__":
