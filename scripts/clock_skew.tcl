@@ -1,22 +1,11 @@
 source [file join [file dirname [info script]] .. flow common kit.tcl]
+set check_prefix skew
+source [file join [file dirname [info script]] check_session.tcl]
 source [file join [file dirname [info script]] .. flow common tree.tcl]
 
 set level $::env(LEVEL)
 set limit_ps 30.0
 set corners {slow fast}
-
-proc fail {text} {
-  puts "skew: $text"
-  puts "FAIL"
-  exit 1
-}
-
-proc need_file {path} {
-  if {$path eq "" || ![file readable $path]} {
-    fail "file '$path' not readable"
-  }
-  return $path
-}
 
 # DESIGN
 read_layout_libraries

@@ -1,22 +1,11 @@
 source [file join [file dirname [info script]] .. flow common kit.tcl]
+set check_prefix flat
+source [file join [file dirname [info script]] check_session.tcl]
 
 set mode $::env(MODE)
 set corners {ss SS ff FF}
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
-
-proc fail {text} {
-  puts "flat: $text"
-  puts "FAIL"
-  exit 1
-}
-
-proc need_file {path} {
-  if {$path eq "" || ![file readable $path]} {
-    fail "file '$path' not readable"
-  }
-  return $path
-}
 
 # LIBRARIES
 # One session a mode, with both corners. The SDC's port budgets come from the
@@ -44,53 +33,7 @@ if {$slice_names ne {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5
 
 # PARASITICS
 # The top's nets, then each slice's own under its instance.
-read_spef [need_file $::env(TOP_SPEF)]
-for {set index 0} {$index < 8} {incr index} {
-  read_spef -path u_slice_$index [need_file $::env(SLICE_SPEF)]
-}
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "parasitic annotation report not understood"
-}
-
-# A driver whose net has no load has no wire to extract, and counts for nothing.
-# Loads are the driver's wire edges in the timing graph, which cross the slice
-# boundary where the net does.
-proc wire_loads {pin} {
-  set count 0
-  foreach vertex [$pin vertices] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      if {[[$edges next] role] eq "wire"} {
-        incr count
-      }
-    }
-    $edges finish
-  }
-  return $count
-}
-
-set floating 0
-set missing {}
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
-    set pin [sta::get_port_pin [get_ports $name]]
-  }
-  if {$pin eq ""} {
-    fail "unannotated driver '$name' not found in the netlist"
-  }
-  if {[wire_loads $pin] == 0} {
-    incr floating
-  } else {
-    lappend missing $name
-  }
-}
+lassign [read_flat_parasitics $slice_names] missing partial floating
 set handle [open $report_dir/${mode}_unannotated.rpt w]
 puts $handle [join $missing "\n"]
 close $handle

@@ -1,22 +1,11 @@
 source [file join [file dirname [info script]] .. flow common kit.tcl]
+set check_prefix power
+source [file join [file dirname [info script]] check_session.tcl]
 
 source [file join [file dirname [info script]] power_report.tcl]
 
 set limit_pct 15.0
 set min_annotated_pct 95.0
-
-proc fail {text} {
-  puts "power: $text"
-  puts "FAIL"
-  exit 1
-}
-
-proc need_file {path} {
-  if {$path eq "" || ![file readable $path]} {
-    fail "file '$path' not readable"
-  }
-  return $path
-}
 
 # DESIGN
 # Typical corner, as sign-off takes for the workload's power.
@@ -32,9 +21,9 @@ set ::clock_tree_built 1
 read_sdc [need_file $::env(SDC_FILE)]
 set_propagated_clock [all_clocks]
 
-read_spef [need_file $::env(TOP_SPEF)]
-for {set index 0} {$index < 8} {incr index} {
-  read_spef -path u_slice_$index [need_file $::env(SLICE_SPEF)]
+lassign [read_flat_parasitics [lmap index {0 1 2 3 4 5 6 7} {format u_slice_%d $index}]] missing partial
+if {[llength $missing] + $partial > 0} {
+  fail "[llength $missing] loaded drivers without parasitics, $partial partly without"
 }
 
 # POWER OF ONE ACTIVITY FILE

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] .. flow common kit.tcl]
+set check_prefix liberty
+source [file join [file dirname [info script]] check_session.tcl]
 source [file join [file dirname [info script]] liberty_arcs.tcl]
 
 set level $::env(LEVEL)
@@ -6,40 +8,11 @@ set view $::env(VIEW)
 set corner $::env(CORNER)
 set process [dict get {ss SS tt TT ff FF} $corner]
 
-proc fail {text} {
-  puts "liberty: $text"
-  puts "FAIL"
-  exit 1
-}
-
-proc need_file {path} {
-  if {$path eq "" || ![file readable $path]} {
-    fail "file '$path' not readable"
-  }
-  return $path
-}
-
 proc read_arcs {path} {
   if {[catch {read_liberty_arcs [need_file $path]} result]} {
     fail $result
   }
   return $result
-}
-
-# Loads of a driver, across the slice edge
-proc wire_loads {pin} {
-  set loads {}
-  foreach vertex [$pin vertices] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      set edge [$edges next]
-      if {[$edge role] eq "wire"} {
-        lappend loads [[$edge to] pin]
-      }
-    }
-    $edges finish
-  }
-  return $loads
 }
 
 proc timing_fields {pin what} {
@@ -113,38 +86,13 @@ if {$level eq "rop_slice" && [llength $slices] != 8} {
 }
 
 # PARASITICS
-if {$view eq "flat" || $level eq "rop_slice"} {
-  read_spef [need_file $::env(TOP_SPEF)]
-}
 if {$view eq "flat"} {
-  foreach slice $slices {
-    read_spef -path [get_full_name $slice] [need_file $::env(SLICE_SPEF)]
+  lassign [read_flat_parasitics [lmap slice $slices {get_full_name $slice}]] missing partial
+  if {[llength $missing] + $partial > 0} {
+    fail "[llength $missing] loaded drivers without parasitics, $partial partly without"
   }
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    fail "parasitic annotation report not understood"
-  }
-  set missing 0
-  foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" && [get_ports -quiet $name] ne ""} {
-      set pin [sta::get_port_pin [get_ports $name]]
-    }
-    if {$pin eq ""} {
-      fail "unannotated driver '$name' not found in the netlist"
-    }
-    if {[llength [wire_loads $pin]] > 0} {
-      incr missing
-    }
-  }
-  if {$missing + $partial > 0} {
-    fail "$missing loaded drivers without parasitics, $partial partly without"
-  }
+} elseif {$level eq "rop_slice"} {
+  read_spef [need_file $::env(TOP_SPEF)]
 }
 
 # CONSTRAINTS
