@@ -71,10 +71,6 @@ proc nearest_tap {x taps} {
   return $nearest
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 proc median {values} {
   return [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
 }

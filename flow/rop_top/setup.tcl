@@ -30,6 +30,10 @@ proc pin_arrival {pin clock corner} {
   return [expr {($early + $late) / 2}]
 }
 
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # Port budgets count from the mean clock arrival at the port registers, and
 # each may differ from it by 30 ps. Each clock driver whose port registers sit
 # more than the window before the mean gets a delay buffer at its clock input,
@@ -53,10 +57,10 @@ proc trim_port_clocks {window passes prefix update} {
       dict lappend groups [get_full_name $driver] $arrival
       lappend arrivals $arrival
     }
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [mean $arrivals]
     set added 0
     dict for {driver values} $groups {
-      if {[tcl::mathop::+ {*}$values] / [llength $values] >= $target - $window} {
+      if {[mean $values] >= $target - $window} {
         continue
       }
       set inst [$block findInst $driver]
