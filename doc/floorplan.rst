@@ -216,8 +216,9 @@ on the centre line of the spine, where the clock trunk starts.
 
 The top's own four chains are stitched as in the slice, but cut by height, so
 that each chain runs east from the west edge and back. Synchronizer stages
-stay out of the chains. Flops of ``reg_clk`` end the westmost chains behind a
-lockup latch that is open while the ``clk`` side is low.
+stay out of the chains. The register port's ``reg_clk`` flops start chain 0,
+and a lockup latch that is open while ``reg_clk`` is low passes it on to the
+``clk`` flops.
 
 Power grid
 ----------
