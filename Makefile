@@ -66,8 +66,10 @@ early-rop_top: $(BUILD)/rop_top/synth/rop_top.v
 # SIGN-OFF
 
 # Every level from a clean checkout to GDS, then the sign-off command on each
-# level, slice first, and the project checks. Its failures are the next work.
-# SIGNOFF_FLAGS=--record writes each level's figures into runs/signoff.csv.
+# level, slice first, the project checks, and the hand-off views with their
+# Liberty check. Its failures are the next work. SIGNOFF_FLAGS=--record writes
+# each level's figures into runs/signoff.csv, and --release applies the
+# release bars; HANDOFF_RUN names the run in the views' manifest.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
@@ -79,6 +81,7 @@ signoff:
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) handoff && $(MAKE) check-liberty || status=1; \
 	exit $$status
 
 # CI
