@@ -264,3 +264,87 @@ proc port_register_clock_pins {} {
   }
   return $port_registers
 }
+
+# The rising clock arrival at a pin, midway between early and late.
+proc pin_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin]}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# PORT REGISTER TRIM
+# Port budgets count from the mean clock arrival at the port registers, and
+# each may differ from it by 30 ps. Each clock driver whose port registers sit
+# more than the window before the mean gets a delay buffer at its clock input,
+# named from the prefix, and the update command times the design again. The
+# mean moves with every pass. Drivers named clock_* belong to a level's own
+# trunk and are left alone.
+proc trim_port_clocks {window passes prefix buffer update} {
+  set block [ord::get_db_block]
+  set port_clock_pins [dict values [port_register_clock_pins]]
+  set trimmed 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set groups [dict create]
+    set arrivals {}
+    foreach pin $port_clock_pins {
+      if {[catch {pin_arrival [get_full_name $pin] clk slow} arrival]} {
+        continue
+      }
+      set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      dict lappend groups [get_full_name $driver] $arrival
+      lappend arrivals $arrival
+    }
+    set target [mean $arrivals]
+    set added 0
+    dict for {driver values} $groups {
+      if {[mean $values] >= $target - $window} {
+        continue
+      }
+      set inst [$block findInst $driver]
+      if {$inst eq "NULL" || [string match clock_* $driver]} {
+        continue
+      }
+      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      lassign [pin_place [$inst findITerm $input]] x y
+      set_dont_touch [insert_buffer -load_pins [get_pins $driver/$input] -buffer_cell $buffer \
+        -buffer_name ${prefix}_$trimmed -net_name ${prefix}_${trimmed}_net -location [list [microns $x] [microns $y]]]
+      incr trimmed
+      incr added
+    }
+    {*}$update
+    puts [format "clock: trim pass %d, port registers at a mean of %.1f ps, %d drivers delayed" $pass $target $added]
+    if {$added == 0} {
+      break
+    }
+  }
+  return $trimmed
+}
+
+# The same trim on the routed wires, whose extraction timing sees only once it
+# is read back as a SPEF. The new buffers are placed and routed in place.
+proc trim_port_clocks_routed {window passes buffer} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef [stage_path eco_trim spef]
+  read_spef [stage_path eco_trim spef]
+  global_route -start_incremental
+  set trimmed [trim_port_clocks $window $passes clock_retrim $buffer {}]
+  if {$trimmed > 0} {
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [report_path eco_trim_drc.rpt] -droute_time_limit $::route_time_limit
+  } else {
+    global_route -end_incremental
+  }
+  return $trimmed
+}

@@ -36,6 +36,17 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# PORT REGISTER TRIM
+# The pockets' registers hang two stages deeper, behind their taps, and the
+# port registers can come out in two bands 50 ps apart. Early drivers are
+# delayed, and the SDC is read again so that the budgets count from the new
+# mean.
+estimate_parasitics -placement
+trim_port_clocks $trim_window $trim_passes clock_trim $trim_buffer {estimate_parasitics -placement}
+detailed_placement
+read_constraints
+set_propagated_clock [all_clocks]
+
 # REPAIR
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 5 -format full_clock > [report_path clock_hold_before.rpt]

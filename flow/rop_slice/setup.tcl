@@ -37,6 +37,11 @@ set max_clock_slew 60
 set clock_wire_length 70           ;# longest unbuffered clock wire after global routing, um
 set setup_margin 10
 set hold_margin 5
+set trim_buffer BUFx4_ASAP7_75t_R   ;# delay at an early port-register driver, from the clock-tree list
+set trim_window 8                  ;# ps before the port registers' mean that earns a driver a delay buffer
+set trim_passes 4
+set retrim_window 8                ;# ps, the same trim again on the routed wires
+set retrim_passes 2
 
 # PLACEMENT AND ROUTING
 set signal_layers M2-M5

@@ -19,70 +19,6 @@ proc read_slice_view {{corners slow}} {
   }
 }
 
-# The rising clock arrival at a pin, midway between early and late.
-proc pin_arrival {pin clock corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin]}
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no arrival of $clock at $pin"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Port budgets count from the mean clock arrival at the port registers, and
-# each may differ from it by 30 ps. Each clock driver whose port registers sit
-# more than the window before the mean gets a delay buffer at its clock input,
-# named from the prefix, and the update command times the design again. The
-# mean moves with every pass.
-proc trim_port_clocks {window passes prefix update} {
-  set block [ord::get_db_block]
-  set port_clock_pins [dict values [port_register_clock_pins]]
-  set trimmed 0
-  for {set pass 0} {$pass < $passes} {incr pass} {
-    set groups [dict create]
-    set arrivals {}
-    foreach pin $port_clock_pins {
-      if {[catch {pin_arrival [get_full_name $pin] clk slow} arrival]} {
-        continue
-      }
-      set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-      if {[llength $driver] != 1} {
-        continue
-      }
-      dict lappend groups [get_full_name $driver] $arrival
-      lappend arrivals $arrival
-    }
-    set target [mean $arrivals]
-    set added 0
-    dict for {driver values} $groups {
-      if {[mean $values] >= $target - $window} {
-        continue
-      }
-      set inst [$block findInst $driver]
-      if {$inst eq "NULL" || [string match clock_* $driver]} {
-        continue
-      }
-      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-      lassign [pin_place [$inst findITerm $input]] x y
-      set_dont_touch [insert_buffer -load_pins [get_pins $driver/$input] -buffer_cell $::pad_buffer \
-        -buffer_name ${prefix}_$trimmed -net_name ${prefix}_${trimmed}_net -location [list [microns $x] [microns $y]]]
-      incr trimmed
-      incr added
-    }
-    {*}$update
-    puts [format "clock: trim pass %d, port registers at a mean of %.1f ps, %d drivers delayed" $pass $target $added]
-    if {$added == 0} {
-      break
-    }
-  }
-  return $trimmed
-}
-
 # FLOORPLAN
 set slice_channel 10.368           ;# between the slices of a row
 set end_band 30.24                 ;# port logic at the west and east ends
@@ -142,4 +78,5 @@ set max_pad_buffers 24
 set balance_tolerance 10           ;# ps that spine registers may come after the slices' registers
 set trim_window 12                 ;# ps before the port registers' mean that earns a driver a delay buffer
 set trim_passes 2
-set retrim_window 15               ;# ps, the same trim once more on the routed wires
+set retrim_window 8                ;# ps, the same trim again on the routed wires
+set retrim_passes 3                ;# a late group needs the mean moved up to it
