@@ -68,8 +68,9 @@ early-rop_top: $(BUILD)/rop_top/synth/rop_top.v
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level, slice first, the project checks, and the hand-off views with their
 # Liberty check. Its failures are the next work. SIGNOFF_FLAGS=--record writes
-# each level's figures into runs/signoff.csv, and --release applies the
-# release bars; HANDOFF_RUN names the run in the views' manifest.
+# each level's figures into runs/signoff.csv. A release run (--release)
+# compares its figures with that record, so it goes in a run of its own after
+# the recorded one. HANDOFF_RUN names the run in the views' manifest.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
