@@ -149,6 +149,12 @@ so no data bit crosses the band to reach its bank. Mask words arrive in the low
 64 bits of each half and go to the centre. The clock pin on the centre line
 keeps its place in the mirrored row of the top.
 
+Every pin but ``clk`` has a buffer of its own, placed beside the pin before the second
+placement and held there as it is, with the net between them. No buffer stands more than
+12 from its pin, so the top's cells see one short wire and one buffer at each slice pin,
+as the slice's timing view assumes (*Hand-off views*, Liberty views against flat
+timing).
+
 Scan
 ----
 

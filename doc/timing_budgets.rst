@@ -34,6 +34,13 @@ slice have a typical view only, so their cell delays carry 10% instead.
 Port delays count from the mean clock arrival at the level's own registers, so we write
 them with ``at_mean_arrival``. Before the clock tree is built this is the ideal clock.
 
+Each port register may differ from that mean by 30 ps. The flows of both levels trim the
+tree towards it, after the tree is built and again on the routed wires: each clock driver
+whose port registers lie more than a window before the mean gets a delay buffer at its
+clock input, and the mean moves up with every pass. The window is 8 ps in the slice and in
+the top's last trim, and 12 ps at the top's tree. A late group is brought in only by
+moving the mean up to it. ``check-skew`` judges the result on the final layout.
+
 Top ports
 ---------
 
