@@ -47,3 +47,8 @@ top-route-13,b5ef5e2 with a trim pass in the ECO stage (working tree),rop_top,fi
 top-route-14,2eaee6f,rop_top,final,0.0767,0.0,0.0156,0,0,,trim pass in the ECO stage on the extraction read back as a SPEF: skew check 18.7 ps
 slice-signoff-6,clean clone of 2eaee6f (RTL of 1e6a237),rop_slice,sign-off,0.0244,0.0,0.0125,0,0,20407,second clean run part one: recorded whole run SIGNOFF PASS; layout as in slice-signoff-5
 top-signoff-5,clean clone of 2eaee6f (RTL of 1e6a237),rop_top,sign-off,0.0713,0.0,0.0152,0,0,225469,second clean run part two: recorded whole run SIGNOFF PASS; every project check passes (top skew 18.7 ps)
+slice-port-inputs,e642b6e with the input buffers held at their pins (working tree),rop_slice,final,0.0048,0.0,0.0151,0,0,,495 input buffers within 11.6 um of their pins: slice Liberty view 5.13 ps off flat timing on ev_data outputs
+slice-port-buffers,fb1ddd8,rop_slice,final,0.0048,0.0,0.0150,0,0,,822 port buffers within 11.6 um of their pins: slice Liberty view within 1.32 ps; port-register skew 44.2 ps
+top-route-15,fb1ddd8,rop_top,final,0.0284,0.0,0.0150,0,0,,on slice-port-buffers: top Liberty view within 2.50 ps; port-register skew 36.8 ps; flat func setup +4.8 ps hold +15.0 ps
+slice-port-trim,c926ebb,rop_slice,final,0.0002,0.0,0.0151,0,0,,port-register trim on the routed wires (39 and 40 drivers): skew 29.9 ps
+top-route-16,c926ebb,rop_top,final,0.0529,0.0,0.0156,0,0,,three trim passes of 8 ps at the ECO: skew 28.2 ps; one wire loop on M1 of a trim buffer's net
