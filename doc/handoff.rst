@@ -202,12 +202,13 @@ with the slice view's derate set to 1.0, its late clock-to-output arcs came
 out up to 33 ps early. Whoever times these views must apply the derates of the
 handed-off SDC.
 
-Result on the clean run
-~~~~~~~~~~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-``make handoff HANDOFF_RUN=top-signoff-4`` and ``make check-liberty`` on the
-final views of the clean run of commit b5ef5e2 (*Sign-off of the top from a
-clean checkout*), with the hand-off and the check of the working tree:
+``make handoff`` and ``make check-liberty`` on the layouts of commit fb1ddd8,
+built at four layout threads (runs slice-port-buffers and top-route-15 in
+*Slice port buffers and the slice's timing view*). Every port
+buffer of the slice stands within 11.6 um of its pin:
 
 .. list-table::
    :header-rows: 1
@@ -215,47 +216,39 @@ clean checkout*), with the hand-off and the check of the working tree:
    * - figure
      - value (ps)
      - worst arc
-     - arcs over 5 ps
    * - ``liberty_arc_error_ps_rop_slice_ss``
-     - 10.13
-     - ``u_slice_3/bs_data[6]`` setup, rise
-     - 90 of 26,240
+     - 1.32
+     - ``u_slice_2/ev_valid`` late, rise
    * - ``liberty_arc_error_ps_rop_slice_tt``
-     - 10.29
-     - ``u_slice_2/bs_data[6]`` setup, fall
-     - 91
+     - 0.76
+     - ``u_slice_2/ev_data[26]`` late, fall
    * - ``liberty_arc_error_ps_rop_slice_ff``
-     - 8.64
-     - ``u_slice_2/bs_data[6]`` setup, fall
-     - 52
+     - 0.59
+     - ``u_slice_3/ev_data[95]`` late, fall
    * - ``liberty_arc_error_ps_rop_top_ss``
-     - 2.58
-     - ``scan_out[23]`` late, fall
-     - 0 of 4,412
+     - 2.50
+     - ``scan_out[26]`` late, fall
    * - ``liberty_arc_error_ps_rop_top_tt``
-     - 1.88
-     - ``scan_in[31]`` setup, fall
-     - 0
+     - 1.17
+     - ``scan_out[20]`` late, fall
    * - ``liberty_arc_error_ps_rop_top_ff``
-     - 1.76
-     - ``scan_in[31]`` setup, fall
-     - 0
+     - 1.41
+     - ``scan_out[26]`` late, fall
 
-The top's view holds. The slice's view fails at every corner. On a copy of
-an earlier build the misses lay on ``bs_data[0]``, ``[3]``, ``[4]``, ``[6]``
-and ``[8]`` and on ``fd_data[128]`` and ``[130]``, where the top's driver
-switches 5.0 to 9.7 ps later with the view than flat (9.4 ps on
-``bs_data[6]`` here). With that shift taken out, these
-arcs and all other inputs agree within 1.2 ps, and the outputs are within
-4.1 ps. The cause is in the slice layout. The first cell of each of these
-inputs is a hold buffer 48 to 69 um from its pin, and the view lumps the net
-into a pin capacitance of 10.5 to 15.7 fF, where the median input has
-1.5 fF. Flat, the wire's resistance shields much of that capacitance from the
-top's driver. The view is therefore pessimistic for setup and optimistic for
-hold at these pins, by up to 9.2 ps at SS. Of the 75 inputs with more than
-5 fF in the view, these seven are the ones whose error passes 5 ps. Flat
-timing of the top (``check-flat-timing``) times these paths as built. The fix
-is to keep those buffers beside their pins in the slice.
+Both levels pass at every corner. The port-register trims of commit c926ebb
+came after this run and changed both layouts; the check on their views is
+part of the clean run of that commit.
+
+On the views of the first clean run (commit b5ef5e2) the slice's views had
+failed at every corner, by up to 10.13 ps at SS, 10.29 at TT and 8.64 at
+FF, on seven inputs (``bs_data[0]``, ``[3]``, ``[4]``, ``[6]`` and ``[8]``,
+``fd_data[128]`` and ``[130]``). The top's driver switched 5.0 to 9.7 ps
+later with the view than flat. The first cell of each of these inputs was a
+hold buffer 48 to 69 um from its pin, and the view lumped the net into a pin
+capacitance of 10.5 to 15.7 fF, where the median input had 1.5 fF. Flat, the
+wire's resistance shields much of that capacitance from the top's driver, so
+the view was pessimistic for setup and optimistic for hold at these pins.
+Holding the buffers at their pins mended it (*Floorplan*, Slice pins).
 
 The check fails on a bad view. We raise every entry of the setup tables of
 ``sx0_valid`` in the top's SS view by 20 ps and time that copy:
@@ -284,8 +277,8 @@ What the views leave out
 - The Liberty views are of the functional mode. Scan enable and test mode
   have no arcs, and shift is timed from the shift SDC and the netlists only.
 - The Liberty views hold no power tables and no noise or current-source data.
-- Pin capacitance is one lumped value a pin, which is wrong by up to 9.7 ps
-  of driver delay at the slice inputs named above.
+- Pin capacitance is one lumped value a pin. With the slice's port buffers
+  at their pins this is one short wire and one buffer input.
 - The top's view leaves out the max delays on ``rst_n`` and ``reg_rst_n`` and
   the bounds between ``clk`` and ``reg_clk``, which the view writer ignores
   or cannot hold. The resets have plain setup arcs to their clocks. The

@@ -486,9 +486,13 @@ Known weaknesses and open items
   6.3 mV share, and the margin in all on ``VSS`` is under 1 mV.
 * Only the static drop from the bumps inward is analysed. The package and
   dynamic drop are not.
-* The slice's Liberty views miss flat timing by up to 10.3 ps on seven inputs
-  whose first cell is a hold buffer far from the pin (*Hand-off views*). Flat
-  timing of the top passes on these paths.
+* These notes describe the layouts of the first and second clean runs. In
+  them the slice's Liberty views miss flat timing by up to 10.3 ps on seven
+  inputs whose first cell is a hold buffer far from the pin (*Hand-off
+  views*); flat timing of the top passes on these paths. Commit c926ebb holds
+  every slice port buffer at its pin, and its views agree within 1.32 ps, but
+  the top of that layout has not yet been through sign-off, and its figures
+  will replace those given here.
 * No mode times capture (``test_mode`` high, ``scan_en`` low), and the scan
   check covers shift alone.
 * The SRAMs have a typical view only, with a 10% derate at every corner, so
