@@ -52,3 +52,4 @@ slice-port-buffers,fb1ddd8,rop_slice,final,0.0048,0.0,0.0150,0,0,,822 port buffe
 top-route-15,fb1ddd8,rop_top,final,0.0284,0.0,0.0150,0,0,,on slice-port-buffers: top Liberty view within 2.50 ps; port-register skew 36.8 ps; flat func setup +4.8 ps hold +15.0 ps
 slice-port-trim,c926ebb,rop_slice,final,0.0002,0.0,0.0151,0,0,,port-register trim on the routed wires (39 and 40 drivers): skew 29.9 ps
 top-route-16,c926ebb,rop_top,final,0.0529,0.0,0.0156,0,0,,three trim passes of 8 ps at the ECO: skew 28.2 ps; one wire loop on M1 of a trim buffer's net
+slice-signoff-7,clean clone of c926ebb (RTL of 1e6a237),rop_slice,sign-off,0.0360,0.0,0.0138,0,0,20407,SIGNOFF FAIL on electrical: load_slew9033/A 0.3286 ns against 0.32 at SS; not recorded in runs/signoff.csv

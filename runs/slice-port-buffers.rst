@@ -81,3 +81,31 @@ The slice's 29.9 ps leaves 0.1 ps to the project's 30 ps. The flow's setup
 slack in the slice fell from +10.4 ps (second clean run) to +0.2 ps, and the
 top's final database counts one wire loop on M1, on the net of a trim buffer
 (``clock_retrim_66``), which the flow's wiring check lists.
+
+Clean run of c926ebb
+--------------------
+
+``make signoff`` on a fresh clone of c926ebb, with an empty build folder and
+four layout threads, built both levels to the same final DEFs as the working
+build. Its call of the sign-off command gave ``--record`` and ``--release``
+together, which the command refuses::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The project checks then ran on that layout and passed, with the figures
+above and flat timing of +26.7 ps setup and +15.1 ps hold in ``func``,
++147.0 ps and +15.1 ps in ``shift``. ``signoff run signoff/rop_slice.toml
+--record`` on the same clone (slice-signoff-7) failed on one pin::
+
+   FAIL  electrical   11 of 13 items passed, 121 s
+         fail slew/func/SS: 1 pins over; worst load_slew9033/A 0.3286 ns (at most 0.32)
+         fail slew/shift/SS: 1 pins over; worst load_slew9033/A 0.3286 ns (at most 0.32)
+   SIGNOFF FAIL rop_slice (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup was +36.0 ps and hold +13.8 ps. The pin is the input of a repair
+buffer at the south edge (56.5, 0.3), which ``rebuffer5224`` (``BUFx2``,
+SLVT) drives over 86 um of M5 from the scan input of
+``u_bank_interface.p2_pair_word[0][99]``. The flow's repair on the extracted
+wires keeps 20% of each slew limit in hand and did not see it. The figures
+of this failed run are not in ``runs/signoff.csv``, which still holds those
+of the second clean run. The top's sign-off has not been run on this layout.
