@@ -20,12 +20,27 @@ have notes of their own in `doc/`. Runs that decided something are recorded in
 
 ## Status
 
-The figures come from one run of `make signoff` on a fresh clone of commit
-2eaee6f with an empty build folder, at four threads for the layout (*Second
-clean run, both levels*, runs slice-signoff-6 and top-signoff-5). It built
-both levels to GDS, ran the sign-off command on each with `--record` (both in
-`runs/signoff.csv`) and ran every project check on the same final views. The
-RTL is that of commit 1e6a237 throughout.
+The layout last signed off at both levels is that of commit 2eaee6f, and the
+table gives its figures. They come from one run of `make signoff` on a fresh
+clone of that commit with an empty build folder, at four threads for the
+layout (*Second clean run, both levels*, runs slice-signoff-6 and
+top-signoff-5). It built both levels to GDS, ran the sign-off command on each
+with `--record` (both in `runs/signoff.csv`) and ran every project check on
+the same final views. The RTL is that of commit 1e6a237 throughout.
+
+The current layout, of commit c926ebb, differs in the slice's port buffers,
+now held at their pins, and in the port-register clock trim of both levels
+(*Slice port buffers and the slice's timing view*). A clean run of c926ebb (fresh clone, empty build folder, four layout
+threads) built both levels; their final DEFs are byte for byte those of the
+working build. Its slice fails sign-off on one pin (slice-signoff-7,
+`SIGNOFF FAIL` on `electrical`: `load_slew9033/A` at 0.3286 ns against
+0.32 ns at SS, on a repair buffer's 86 um M5 wire), with setup +36.0 ps and
+hold +13.8 ps. The top's sign-off was not run on this layout. The project
+checks of that run pass: port-register skew 29.9 ps in the slice and 28.2 ps
+at the top, flat timing +26.7 ps setup and +15.1 ps hold in `func`, +147.0 ps
+and +15.1 ps in `shift`, all 36 scan chains, reset from all X, gating, cell
+list and SLVT share. The slice's slew miss stands in `signoff/pending`. So
+the current layout is not signed off, and no release has been made.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -56,9 +71,10 @@ RTL is that of commit 1e6a237 throughout.
 | coverage | 90% of lines and branches per level | slice 100% and 99.8%; top 99.4% and 99.4% | slice-signoff-6, top-signoff-5 | met |
 | mutants | 85% of all, 70% of control | slice 93.3% and 100%; top 100% and 95% | slice-signoff-6, top-signoff-5 | met, survivors listed |
 
-Both levels end in `SIGNOFF PASS`, `signoff/pending` is empty, and every
+Both levels end in `SIGNOFF PASS` with nothing pending, and every
 project check of the run passed, so the layout of commit 2eaee6f is signed
-off. The first clean run, of commit b5ef5e2, had missed the project's 30 ps
+off, but its slice views fail the project's Liberty check (up to 10.3 ps on
+seven inputs against 5 ps, *Hand-off views*). The first clean run, of commit b5ef5e2, had missed the project's 30 ps
 at the top's port registers (34.1 ps) and led to one more trim of their
 clocks on the routed wires (*Sign-off of the top from a clean checkout*).
 
@@ -68,11 +84,8 @@ the top's (97, fill beats numbered above 8, which no port shows). The RTL is
 frozen at commit 1e6a237 (*Marettimo-ROP plan*, RTL freeze).
 
 The hand-off views of both levels are built by `make handoff` (*Hand-off
-views*), and *Marettimo-ROP integration* gives the notes for the GPU. On the
-views of the first clean run, their Liberty check held the top's views within
-2.6 ps of flat timing, but the slice's missed by up to 10.3 ps on seven inputs whose first cell is a hold
-buffer far from its pin, so `make check-liberty` fails there. It has not been
-run on the views of the second clean run, and no release has been made.
+views*), and *Marettimo-ROP integration* gives the notes for the GPU, with
+figures of the first clean run. No release has been made.
 
 Not run or not judged: dynamic drop, current density and package resistance;
 the SRAMs' power, which rests on typical-only estimates; flat timing in the
@@ -100,7 +113,7 @@ folder before the first build if the checkout should stay small.
 | `make doc-images` | the layout pictures in `doc/images/` |
 | `make checks` | the project checks of *Project checks* |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project checks; `SIGNOFF_FLAGS=--record` records both levels |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run`, the project checks, the hand-off views and their Liberty check; `SIGNOFF_FLAGS=--record` records both levels, and a `--release` run goes after it on its own |
 
 Only `SIGNOFF PASS` from `signoff run` is signed off. What is not met stands in
 `signoff/pending` with its figure.
