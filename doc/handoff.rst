@@ -236,8 +236,10 @@ buffer of the slice stands within 11.6 um of its pin:
      - ``scan_out[26]`` late, fall
 
 Both levels pass at every corner. The port-register trims of commit c926ebb
-came after this run and changed both layouts; the check on their views is
-part of the clean run of that commit.
+came after this run and changed both layouts. On the views of the clean run
+of c926ebb, ``make signoff`` ran the hand-off and the check, which passed
+with 1.12, 0.62 and 0.47 ps in the slice and 2.79, 1.24 and 1.49 ps at the
+top (SS, TT, FF).
 
 On the views of the first clean run (commit b5ef5e2) the slice's views had
 failed at every corner, by up to 10.13 ps at SS, 10.29 at TT and 8.64 at

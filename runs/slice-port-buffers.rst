@@ -93,8 +93,10 @@ together, which the command refuses::
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
 The project checks then ran on that layout and passed, with the figures
-above and flat timing of +26.7 ps setup and +15.1 ps hold in ``func``,
-+147.0 ps and +15.1 ps in ``shift``. ``signoff run signoff/rop_slice.toml
+above, flat timing of +26.7 ps setup and +15.1 ps hold in ``func``, +147.0 ps
+and +15.1 ps in ``shift``, and idle power at 6.26%. The hand-off and the
+Liberty check followed and passed: 1.12, 0.62 and 0.47 ps in the slice, 2.79,
+1.24 and 1.49 ps at the top (SS, TT, FF). ``signoff run signoff/rop_slice.toml
 --record`` on the same clone (slice-signoff-7) failed on one pin::
 
    FAIL  electrical   11 of 13 items passed, 121 s

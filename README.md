@@ -39,7 +39,8 @@ hold +13.8 ps. The top's sign-off was not run on this layout. The project
 checks of that run pass: port-register skew 29.9 ps in the slice and 28.2 ps
 at the top, flat timing +26.7 ps setup and +15.1 ps hold in `func`, +147.0 ps
 and +15.1 ps in `shift`, all 36 scan chains, reset from all X, gating, cell
-list and SLVT share. The slice's slew miss stands in `signoff/pending`. So
+list and SLVT share, idle power at 6.26%, the bump sources, and the Liberty
+check of its hand-off views (slice within 1.12 ps, top within 2.79 ps). The slice's slew miss stands in `signoff/pending`. So
 the current layout is not signed off, and no release has been made.
 
 | target | limit | measured | run | state |
