@@ -60,7 +60,7 @@ proc rise_arrival {pin corner} {
 }
 
 proc spread {values} {
-  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set mean [mean $values]
   set worst 0.0
   foreach value $values {
     set worst [expr {max($worst, abs($value - $mean))}]
