@@ -40,6 +40,7 @@ proc liberty_files {process} {
 }
 
 set corner_process {slow SS typical TT fast FF}
+set cell_slew_limit 320               ;# ps, max_transition of the standard cells at every corner
 
 # One corner is read plain. Several are defined first, and each gets its own
 # views, the macros' included.
