@@ -37,9 +37,11 @@ them with ``at_mean_arrival``. Before the clock tree is built this is the ideal 
 Each port register may differ from that mean by 30 ps. The flows of both levels trim the
 tree towards it, after the tree is built and again on the routed wires: each clock driver
 whose port registers lie more than a window before the mean gets a delay buffer at its
-clock input, and the mean moves up with every pass. The window is 8 ps in the slice and in
-the top's last trim, and 12 ps at the top's tree. A late group is brought in only by
-moving the mean up to it. ``check-skew`` judges the result on the final layout.
+clock input, and the mean moves up with every pass. A buffer adds 30 to 60 ps, so each
+group is timed again with it, and the buffer is taken back where the group would end more
+than 20 ps after the new mean. The window is 8 ps in the slice and in the top's trim on
+routed wires, and 12 ps at the top's tree. A late group is brought in only by moving the
+mean up to it. ``check-skew`` judges the result on the final layout.
 
 Top ports
 ---------

@@ -284,61 +284,112 @@ proc mean {values} {
 # Port budgets count from the mean clock arrival at the port registers, and
 # each may differ from it by 30 ps. Each clock driver whose port registers sit
 # more than the window before the mean gets a delay buffer at its clock input,
-# named from the prefix, and the update command times the design again. The
-# mean moves with every pass. Drivers named clock_* belong to a level's own
-# trunk and are left alone.
-proc trim_port_clocks {window passes prefix buffer update} {
+# named from the prefix, and the update command times the design again. A
+# buffer adds 30 to 60 ps at SS, more than a group a few ps early lacks, so
+# each group is timed again and its buffer is taken back where the group now
+# ends more than the late limit after the new mean (one such group ended
+# 37 ps late at the top), and is not tried again. The mean moves with every
+# pass, and a pass that leaves the worst register further from it than before
+# is taken back whole and ends the trim (five passes had chased the mean up to
+# 44 ps from a group that no buffer could help). Drivers named clock_* belong
+# to a level's own trunk and are left alone.
+proc port_clock_groups {port_clock_pins} {
+  set groups [dict create]
+  foreach pin $port_clock_pins {
+    if {[catch {pin_arrival [get_full_name $pin] clk slow} arrival]} {
+      continue
+    }
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    dict lappend groups [get_full_name $driver] $arrival
+  }
+  return $groups
+}
+
+proc port_clock_skew {groups} {
+  set arrivals [concat {*}[dict values $groups]]
+  if {[llength $arrivals] == 0} {
+    error "no port register has a clock arrival"
+  }
+  set centre [mean $arrivals]
+  return [expr {max([tcl::mathfunc::max {*}$arrivals] - $centre, $centre - [tcl::mathfunc::min {*}$arrivals])}]
+}
+
+proc trim_port_clocks {window late passes prefix buffer update} {
   set block [ord::get_db_block]
   set port_clock_pins [dict values [port_register_clock_pins]]
   set trimmed 0
+  set serial 0
+  set refused {}
   for {set pass 0} {$pass < $passes} {incr pass} {
-    set groups [dict create]
-    set arrivals {}
-    foreach pin $port_clock_pins {
-      if {[catch {pin_arrival [get_full_name $pin] clk slow} arrival]} {
-        continue
-      }
-      set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-      if {[llength $driver] != 1} {
-        continue
-      }
-      dict lappend groups [get_full_name $driver] $arrival
-      lappend arrivals $arrival
-    }
-    set target [mean $arrivals]
-    set added 0
+    set groups [port_clock_groups $port_clock_pins]
+    set target [mean [concat {*}[dict values $groups]]]
+    set skew [port_clock_skew $groups]
+    set tried {}
     dict for {driver values} $groups {
-      if {[mean $values] >= $target - $window} {
+      set before [mean $values]
+      if {$before >= $target - $window} {
         continue
       }
       set inst [$block findInst $driver]
-      if {$inst eq "NULL" || [string match clock_* $driver]} {
+      if {$inst eq "NULL" || [string match clock_* $driver] || $driver in $refused} {
         continue
       }
       set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
       lassign [pin_place [$inst findITerm $input]] x y
-      set_dont_touch [insert_buffer -load_pins [get_pins $driver/$input] -buffer_cell $buffer \
-        -buffer_name ${prefix}_$trimmed -net_name ${prefix}_${trimmed}_net -location [list [microns $x] [microns $y]]]
-      incr trimmed
-      incr added
+      set added [insert_buffer -load_pins [get_pins $driver/$input] -buffer_cell $buffer \
+        -buffer_name ${prefix}_$serial -net_name ${prefix}_${serial}_net -location [list [microns $x] [microns $y]]]
+      incr serial
+      lappend tried $driver $added
     }
     {*}$update
-    puts [format "clock: trim pass %d, port registers at a mean of %.1f ps, %d drivers delayed" $pass $target $added]
-    if {$added == 0} {
+    set groups [port_clock_groups $port_clock_pins]
+    set moved [mean [concat {*}[dict values $groups]]]
+    set kept {}
+    set back {}
+    foreach {driver added} $tried {
+      if {[dict exists $groups $driver] && [mean [dict get $groups $driver]] <= $moved + $late} {
+        lappend kept $added
+      } else {
+        lappend back $added
+        lappend refused $driver
+      }
+    }
+    if {[llength $back] > 0} {
+      remove_buffers $back
+      {*}$update
+    }
+    if {[llength $kept] == 0} {
+      puts [format "clock: trim pass %d, port registers at a mean of %.1f ps, %.1f ps from it, %d taken back" \
+        $pass $target $skew [llength $back]]
       break
     }
+    set after [port_clock_skew [port_clock_groups $port_clock_pins]]
+    if {$after >= $skew} {
+      remove_buffers $kept
+      {*}$update
+      puts [format "clock: trim pass %d, port registers at a mean of %.1f ps, %.1f ps from it; %.1f ps after the pass, which is taken back" \
+        $pass $target $skew $after]
+      break
+    }
+    set_dont_touch $kept
+    incr trimmed [llength $kept]
+    puts [format "clock: trim pass %d, port registers at a mean of %.1f ps, %.1f ps from it; %.1f ps after %d drivers delayed, %d taken back" \
+      $pass $target $skew $after [llength $kept] [llength $back]]
   }
   return $trimmed
 }
 
 # The same trim on the routed wires, whose extraction timing sees only once it
 # is read back as a SPEF. The new buffers are placed and routed in place.
-proc trim_port_clocks_routed {window passes buffer} {
+proc trim_port_clocks_routed {window late passes buffer} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef [stage_path eco_trim spef]
   read_spef [stage_path eco_trim spef]
   global_route -start_incremental
-  set trimmed [trim_port_clocks $window $passes clock_retrim $buffer {}]
+  set trimmed [trim_port_clocks $window $late $passes clock_retrim $buffer {}]
   if {$trimmed > 0} {
     detailed_placement
     global_route -end_incremental

@@ -42,7 +42,7 @@ set_propagated_clock [all_clocks]
 # delayed, and the SDC is read again so that the budgets count from the new
 # mean.
 estimate_parasitics -placement
-trim_port_clocks $trim_window $trim_passes clock_trim $trim_buffer {estimate_parasitics -placement}
+trim_port_clocks $trim_window $trim_late $trim_passes clock_trim $trim_buffer {estimate_parasitics -placement}
 detailed_placement
 read_constraints
 set_propagated_clock [all_clocks]

@@ -10,6 +10,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PORT REGISTER TRIM ON ROUTED WIRES
 # Routing moves the port registers' arrivals from the clock stage's estimates.
-trim_port_clocks_routed $retrim_window $retrim_passes $trim_buffer
+trim_port_clocks_routed $retrim_window $trim_late $retrim_passes $trim_buffer
 
 source [file join [file dirname [info script]] .. common eco.tcl]

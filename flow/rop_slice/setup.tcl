@@ -40,8 +40,9 @@ set hold_margin 5
 set trim_buffer BUFx4_ASAP7_75t_R   ;# delay at an early port-register driver, from the clock-tree list
 set trim_window 8                  ;# ps before the port registers' mean that earns a driver a delay buffer
 set trim_passes 4
+set trim_late 20                   ;# ps after the new mean past which a trimmed group takes its buffer back
 set retrim_window 8                ;# ps, the same trim again on the routed wires
-set retrim_passes 2
+set retrim_passes 3                ;# the mean moves up with each pass, and leaves groups early behind it
 
 # PLACEMENT AND ROUTING
 set signal_layers M2-M5

@@ -301,7 +301,7 @@ detailed_placement
 # PORT REGISTER TRIM
 # The gates and leaves of the spine trees give the port registers two bands
 # about 30 ps apart.
-trim_port_clocks $trim_window $trim_passes clock_trim $pad_buffer {estimate_parasitics -placement}
+trim_port_clocks $trim_window $trim_late $trim_passes clock_trim $pad_buffer {estimate_parasitics -placement}
 detailed_placement
 
 # PORT BUDGETS

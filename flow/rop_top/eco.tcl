@@ -13,6 +13,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The clock stage trims on placement estimates, and routing can leave groups
 # of port registers 30 ps before or after the mean again (twelve registers
 # behind one gate of column 3's spine).
-trim_port_clocks_routed $retrim_window $retrim_passes $pad_buffer
+trim_port_clocks_routed $retrim_window $trim_late $retrim_passes $pad_buffer
 
 source [file join [file dirname [info script]] .. common eco.tcl]

@@ -78,5 +78,6 @@ set max_pad_buffers 24
 set balance_tolerance 10           ;# ps that spine registers may come after the slices' registers
 set trim_window 12                 ;# ps before the port registers' mean that earns a driver a delay buffer
 set trim_passes 2
+set trim_late 20                   ;# ps after the new mean past which a trimmed group takes its buffer back
 set retrim_window 8                ;# ps, the same trim again on the routed wires
-set retrim_passes 3                ;# a late group needs the mean moved up to it
+set retrim_passes 5                ;# the mean moves up with each pass, and leaves groups early behind it
