@@ -53,3 +53,11 @@ top-route-15,fb1ddd8,rop_top,final,0.0284,0.0,0.0150,0,0,,on slice-port-buffers:
 slice-port-trim,c926ebb,rop_slice,final,0.0002,0.0,0.0151,0,0,,port-register trim on the routed wires (39 and 40 drivers): skew 29.9 ps
 top-route-16,c926ebb,rop_top,final,0.0529,0.0,0.0156,0,0,,three trim passes of 8 ps at the ECO: skew 28.2 ps; one wire loop on M1 of a trim buffer's net
 slice-signoff-7,clean clone of c926ebb (RTL of 1e6a237),rop_slice,sign-off,0.0360,0.0,0.0138,0,0,20407,SIGNOFF FAIL on electrical: load_slew9033/A 0.3286 ns against 0.32 at SS; not recorded in runs/signoff.csv
+slice-slew-margin,56cae4c,rop_slice,final,0.0012,0.0,0.0150,0,0,,slew limit 256 ps at the ECO: 150 slew violations in round 1 and none after five rounds; sign-off slew and capacitance items all pass and setup +36.3 ps hold +13.8 ps; skew 29.9 ps
+top-route-17,56cae4c,rop_top,final,0.0383,0.0,0.0161,0,0,,skew 37.4 ps: groups of u_quad_port_1 and u_spine_3 behind ECO trim buffers 37 ps late
+top-route-18,working build between 56cae4c and c6460c9,rop_top,final,,,,0,0,,a trimmed group over 20 ps late takes its buffer back: skew 21.9 ps
+slice-retrim-3,working build between 56cae4c and c6460c9,rop_slice,final,0.0012,0.0,0.0150,0,0,,three trim passes on routed wires (39 40 1 drivers): skew 22.9 ps; sign-off electrical 13 of 13 and setup +35.7 ps hold +13.8 ps
+top-route-19,working build between 56cae4c and c6460c9,rop_top,final,,,,0,0,,on slice-retrim-3 views with three passes on routed wires: skew 29.8 ps
+top-route-20,working build between 56cae4c and c6460c9,rop_top,final,,,,0,0,,five passes on routed wires chased the mean: skew 44.2 ps
+slice-trim-guard,c6460c9,rop_slice,final,0.0012,0.0,0.0150,0,0,,a pass that widens the spread is taken back: same decisions as slice-retrim-3; skew 22.9 ps
+top-route-21,c6460c9,rop_top,final,0.0591,0.0,0.0161,0,0,,tree trim pass taken back; routed trim 41 drivers then its second pass taken back: skew 21.9 ps
