@@ -167,7 +167,7 @@ Results
 -------
 
 The figures below are from the final views of the clean run of commit
-b5ef5e2 (*Sign-off of the top from a clean checkout*).
+c6460c9 (sign-off runs slice-signoff-8 and top-signoff-6).
 
 Cells by family:
 
@@ -212,24 +212,24 @@ Cells by family:
    * - buffer
      - 4
      - 2,507
-     - 6,907
-     - 17
-     - 13,872
-     - 41,927
+     - 7,543
+     - 20
+     - 13,482
+     - 35,940
    * - inverter
      - 5,204
-     - 6,178
-     - 6,171
-     - 3,587
-     - 3,587
-     - 3,588
+     - 6,166
+     - 6,276
+     - 3,610
+     - 3,610
+     - 3,631
    * - logic gate
      - 13,178
      - 13,178
-     - 13,226
-     - 6,761
-     - 6,761
-     - 6,760
+     - 13,426
+     - 6,763
+     - 6,763
+     - 6,763
    * - tie
      - 2
      - 61
@@ -253,11 +253,11 @@ Cells by family:
      - 8
    * - all
      - 28,020
-     - 34,546
-     - 38,991
-     - 22,766
-     - 44,180
-     - 72,235
+     - 34,534
+     - 39,932
+     - 22,794
+     - 43,815
+     - 66,294
 
 Cells by flavour, without taps, fillers and macros:
 
@@ -277,42 +277,42 @@ Cells by flavour, without taps, fillers and macros:
      - 0.0%
      - 0
    * - slice, placed
-     - 24,059
-     - 5,481
-     - 2,009
-     - 6.4%
+     - 24,074
+     - 4,817
+     - 2,646
+     - 8.4%
      - 0
    * - slice, final
-     - 27,698
-     - 4,499
-     - 3,797
-     - 10.5%
+     - 27,815
+     - 5,266
+     - 3,854
+     - 10.4%
      - 0
    * - top, synthesized
-     - 22,487
-     - 271
+     - 22,283
+     - 503
      - 0
      - 0.0%
      - 0
    * - top, placed
-     - 35,337
-     - 434
-     - 845
-     - 2.3%
+     - 34,236
+     - 795
+     - 1,220
+     - 3.4%
      - 0
    * - top, final
-     - 53,874
-     - 5,702
-     - 5,095
-     - 7.9%
+     - 47,659
+     - 6,077
+     - 4,994
+     - 8.5%
      - 0
 
 The final DEF of each level holds the same cells as its final netlist, and
-the fillers besides: 153,871 in the slice and 1,472,794 at the top. Its clock
-nets are driven by 255 buffers and inverters in the slice and 503 at the top,
+the fillers besides: 160,183 in the slice and 1,487,956 at the top. Its clock
+nets are driven by 308 buffers and inverters in the slice and 420 at the top,
 all on the clock-tree list. Every figure passes:
 ``cells_off_list`` and ``clock_cells_off_list`` are 0 at both levels, and
-``slvt_share_pct`` is 10.5 in the slice and 7.9 at the top.
+``slvt_share_pct`` is 10.4 in the slice and 8.5 at the top.
 
 A few things stand out in the tables:
 
@@ -320,10 +320,10 @@ A few things stand out in the tables:
   plain (the two stages of six reset, request and acknowledge synchronizers),
   and one ``DLLx1`` lockup latch is added where a chain passes from the
   ``reg_clk`` flops to the ``clk`` flops.
-* Buffers make most of the growth. At the top they go from 17 to 41,927 in
-  the final netlist, of which 24,482 are ``BUF`` cells and 17,445 ``HB``
+* Buffers make most of the growth. At the top they go from 20 to 35,940 in
+  the final netlist, of which 23,087 are ``BUF`` cells and 12,853 ``HB``
   delay cells.
 * No SLVT cell leaves synthesis, which reads RVT and LVT only. The SLVT cells
   come in with repair, in the place stage and after it.
-* Most clock gates are LVT in the final netlists (430 of 676 in the slice,
-  880 of 966 at the top), where synthesis and placement left them all RVT.
+* Most clock gates are LVT in the final netlists (597 of 676 in the slice,
+  905 of 966 at the top), where synthesis and placement left them all RVT.

@@ -134,14 +134,15 @@ Manifest
 ``manifest.txt`` starts with the commit (``git rev-parse HEAD``), whether the
 tree was clean, the run, the corners and the bump map, and lists every view
 with its size in bytes, its SHA-256 and the corners it serves. On the clean
-run it began so:
+run it began so, the one modified path being ``runs/signoff.csv``, which the
+recorded sign-off runs had just written:
 
 .. code-block:: text
 
    design    Marettimo-ROP, rop_slice and rop_top
-   commit    b5ef5e2fcbbe52cad49cc2e87b97ea406499e241
-   tree      modified (13 paths)
-   run       top-signoff-4
+   commit    c6460c95ebf2d4ba5d1e0d00925950cb428c2011
+   tree      modified (1 paths)
+   run       top-signoff-6
    corners   ss tt ff, one Liberty file a corner, and one SPEF a level for all three, since the kit has one RC set
    bumps     rop_top/rop_top.bumps.csv: 171 pads of 16 um on M9 (96 VDD, 75 VSS), centres in um from the top's lower left corner
 
@@ -205,10 +206,9 @@ handed-off SDC.
 Results
 ~~~~~~~
 
-``make handoff`` and ``make check-liberty`` on the layouts of commit fb1ddd8,
-built at four layout threads (runs slice-port-buffers and top-route-15 in
-*Slice port buffers and the slice's timing view*). Every port
-buffer of the slice stands within 11.6 um of its pin:
+``make handoff`` and ``make check-liberty`` ran inside the clean run of
+commit c6460c9 (the ``make signoff`` of slice-signoff-8 and top-signoff-6),
+on its final layouts:
 
 .. list-table::
    :header-rows: 1
@@ -217,29 +217,26 @@ buffer of the slice stands within 11.6 um of its pin:
      - value (ps)
      - worst arc
    * - ``liberty_arc_error_ps_rop_slice_ss``
-     - 1.32
-     - ``u_slice_2/ev_valid`` late, rise
+     - 1.18
+     - ``u_slice_4/ev_valid`` late, fall
    * - ``liberty_arc_error_ps_rop_slice_tt``
-     - 0.76
-     - ``u_slice_2/ev_data[26]`` late, fall
+     - 0.62
+     - ``u_slice_4/ev_valid`` late, rise
    * - ``liberty_arc_error_ps_rop_slice_ff``
-     - 0.59
-     - ``u_slice_3/ev_data[95]`` late, fall
+     - 0.53
+     - ``u_slice_4/ev_valid`` late, fall
    * - ``liberty_arc_error_ps_rop_top_ss``
-     - 2.50
-     - ``scan_out[26]`` late, fall
+     - 2.58
+     - ``scan_out[4]`` late, fall
    * - ``liberty_arc_error_ps_rop_top_tt``
-     - 1.17
-     - ``scan_out[20]`` late, fall
+     - 1.28
+     - ``scan_out[4]`` late, fall
    * - ``liberty_arc_error_ps_rop_top_ff``
      - 1.41
-     - ``scan_out[26]`` late, fall
+     - ``scan_out[23]`` late, fall
 
-Both levels pass at every corner. The port-register trims of commit c926ebb
-came after this run and changed both layouts. On the views of the clean run
-of c926ebb, ``make signoff`` ran the hand-off and the check, which passed
-with 1.12, 0.62 and 0.47 ps in the slice and 2.79, 1.24 and 1.49 ps at the
-top (SS, TT, FF).
+Both levels pass at every corner. All 822 port buffers of the slice stand
+within 11.6 um of their pins (*Floorplan*, Slice pins).
 
 On the views of the first clean run (commit b5ef5e2) the slice's views had
 failed at every corner, by up to 10.13 ps at SS, 10.29 at TT and 8.64 at

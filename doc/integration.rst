@@ -12,7 +12,7 @@ are fixed in *Marettimo-ROP interface*, and we do not repeat them here.
 Outline and pins
 ----------------
 
-The block is 792.288 x 284.580 um (225,469 um2, top-signoff-4). The outline is
+The block is 792.288 x 284.580 um (225,469 um2, top-signoff-6). The outline is
 frozen, and sign-off caps the die area at 225,500 um2. The slices stand in two
 rows of four, the upper row mirrored, on either side of a west-east spine
 whose centre line lies 142.29 um above the south edge. The quad ports, the
@@ -21,14 +21,14 @@ edge, and the L2 channels are on the east edge, all on M4 and M6 (*Floorplan*,
 Top pins). The north and south edges carry no pins. The supplies come in from
 above on M9 (see Supply).
 
-In the layout of top-signoff-4 the west pins lie between 110.4 and
-169.2 um above the south edge and the east pins between 107.0 and 172.4 um.
+In the layout of top-signoff-6 the west pins lie between 115.4 and
+173.8 um above the south edge and the east pins between 109.0 and 174.5 um.
 Six pins stand apart, ``scan_in[2:0]`` and ``rp_addr[1:0]`` near 227 um and
 ``scan_in[3]`` at 57.3 um. Only ``clk`` is fixed, at 142.284 um on M4. The
 router places every other pin, so its position and its layer can change from
 one layout to the next, and the abstract of the hand-off gives each pin as
 placed (*Hand-off views*, Abstract of the top). The layers below are those of
-the layout of top-signoff-4, and the budgets are those of the top's
+the layout of top-signoff-6, and the budgets are those of the top's
 SDC of each mode.
 
 .. list-table::
@@ -57,7 +57,7 @@ SDC of each mode.
      - out
      - 1
      - west
-     - M6
+     - M4, M6
      - ``clk``
      - 400
      - 400
@@ -95,7 +95,7 @@ SDC of each mode.
      - in
      - 1
      - east
-     - M6
+     - M4
      - ``clk``
      - 450
      - 450
@@ -131,7 +131,7 @@ SDC of each mode.
      - in
      - 1
      - west
-     - M4
+     - M6
      -
      - period 10000
      - period 10000
@@ -140,7 +140,7 @@ SDC of each mode.
      - in
      - 1
      - west
-     - M6
+     - M4
      - none
      - at most 1111 inside, no hold
      - at most 10000 inside, no hold
@@ -149,7 +149,7 @@ SDC of each mode.
      - in
      - 1
      - west
-     - M6, M4
+     - M4, M6
      - none
      - held at 0
      - held at 1
@@ -212,7 +212,7 @@ Supply
 M9 straps of its mesh, 110 for each net, 2.0 um wide and running the height
 of the die. M8 runs east-west and M9 north-south, each 2.0 um wide at a
 pitch of 7.2 um for each net, so straps of the two nets alternate every 3.6 um
-(top-signoff-4).
+(top-signoff-6).
 
 The package feeds each net from bumps on a 50 um grid. In block coordinates
 ``VDD`` bumps stand at (25, 25) and ``VSS`` bumps at (50, 50), each plus
@@ -243,17 +243,17 @@ against the shares of 0.63 V, with sign-off's percentage beside them.
    * - slice, from its M5 pins
      - 6.3 mV
      - 5.43 mV (0.776%)
-     - 6.35 mV (0.907%)
-     - slice-signoff-5
+     - 4.70 mV (0.672%)
+     - slice-signoff-8
    * - top, from the bumps to the slice pins
      - 12.6 mV
-     - 12.1 mV (1.726%)
      - 11.7 mV (1.678%)
-     - top-signoff-4
+     - 11.4 mV (1.633%)
+     - top-signoff-6
 
-The two levels add to 17.5 mV on ``VDD`` and 18.1 mV on ``VSS`` against
-18.9 mV. Sign-off's power step gives 349.2 mW for the block on the sustained
-workload, with each slice at the 42.16 mW of slice-signoff-5 (top-signoff-4).
+The two levels add to 17.1 mV on ``VDD`` and 16.1 mV on ``VSS`` against
+18.9 mV. Sign-off's power step gives 339.5 mW for the block on the sustained
+workload, with each slice at the 41.00 mW of slice-signoff-8 (top-signoff-6).
 
 Clocks
 ------
@@ -279,25 +279,24 @@ balanced against the block's port registers.
      - ``reg_clk``
      - source
    * - mean arrival at the port registers, SS
-     - 894.3 ps
-     - 117.9 ps
-     - top-signoff-4
+     - 834.7 ps
+     - 131.9 ps
+     - top-signoff-6
    * - the same, TT and FF
-     - 647.0 and 505.3 ps
-     - 83.4 and 63.8 ps
-     - top-signoff-4
+     - 606.4 and 475.2 ps
+     - 92.1 and 70.1 ps
+     - top-signoff-6
    * - largest distance of a port register from that mean, SS
-     - 27.4 ps
-     - 6.9 ps
-     - top-signoff-4
+     - 26.2 ps
+     - 8.9 ps
+     - top-signoff-6
    * - slice's own tree behind its clock pin, SS
-     - 324 ps
+     - 332 ps
      -
-     - slice-signoff-5
+     - slice-signoff-8
 
 The project's skew check, which takes each arrival midway between early and
-late, read 34.1 ps on the same layout against its own 30 ps (Known
-weaknesses).
+late, reads 21.9 ps on the same layout against its own 30 ps.
 
 Port budgets
 ------------
@@ -424,12 +423,12 @@ and the time it takes to return credits therefore lower this rate directly.
    * - samples a clock, resident tiles (``+test=workload``)
      - 31.95 or more
      - 32.0
-     - top-signoff-4
+     - top-signoff-6
    * - samples a clock, tiles touched once, L2 answering at once
        (``+test=newtiles``)
      - bound of about 7.1
      - 5.27
-     - top-signoff-4
+     - top-signoff-6
 
 The L2 must return evict credits in the order in which the beats were sent,
 and only once a later fill request sees the beat. The block hands each
@@ -462,7 +461,7 @@ synchronizer stages are plain flops outside the chains.
      - none
 
 Chain lengths, the lockup latch and the 12 synchronizer flops of the top are
-those of top-signoff-4. Chain 0 starts with the
+those of top-signoff-6. Chain 0 starts with the
 register port's 78 ``reg_clk`` flops, then passes the lockup latch, which is
 open while ``reg_clk`` is low, into ``clk`` flops. For this reason
 ``scan_in[0]`` is timed on ``reg_clk``. Drive both clocks from one 10 ns shift
@@ -470,29 +469,16 @@ clock, as the scan check does. A full load of the longest chain takes
 28.5 us. Every scan flop inverts (``SDFH`` has ``QN``
 only), so a chain returns its pattern inverted when it holds an odd number of
 inversions. All 36 chains shift a pattern unchanged on the views of
-top-signoff-4 (``check-scan``).
+top-signoff-6 (``check-scan``).
 
 Known weaknesses and open items
 -------------------------------
 
-* The first clean run (slice-signoff-5, top-signoff-4) passed sign-off at
-  both levels but missed the project's 30 ps at the top's port registers
-  (34.1 ps). The second, with one more trim on the routed wires, passed
-  every check (top-signoff-5, 18.7 ps). Its layout differs from the first
-  by two clock buffers, so the figures above, which come from the first,
-  stand for it within the record's table.
-* Sign-off judges the drop as a share of 0.7 V, not of 0.63 V. The slice's
-  ``VSS`` drop of 6.35 mV passes it at 0.907% but lies just over the slice's
-  6.3 mV share, and the margin in all on ``VSS`` is under 1 mV.
+* Sign-off judges the drop as a share of 0.7 V, not of 0.63 V. In mV both
+  levels stay inside their shares of 0.63 V, and the margin in all is 1.8 mV
+  on ``VDD`` and 2.8 mV on ``VSS``.
 * Only the static drop from the bumps inward is analysed. The package and
   dynamic drop are not.
-* These notes describe the layouts of the first and second clean runs. In
-  them the slice's Liberty views miss flat timing by up to 10.3 ps on seven
-  inputs whose first cell is a hold buffer far from the pin (*Hand-off
-  views*); flat timing of the top passes on these paths. Commit c926ebb holds
-  every slice port buffer at its pin, and its views agree within 1.32 ps, but
-  the top of that layout has not yet been through sign-off, and its figures
-  will replace those given here.
 * No mode times capture (``test_mode`` high, ``scan_en`` low), and the scan
   check covers shift alone.
 * The SRAMs have a typical view only, with a 10% derate at every corner, so
