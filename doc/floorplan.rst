@@ -289,8 +289,8 @@ lands on a square pad of 16, which joins every M9 strap of its net beneath it
 The static drop is shared as 1.0% for the slice from its M5 pins and 2.0% for
 the top from the bumps, both of the typical supply (0.7 V) at which sign-off
 analyses it. In the slice, a rail runs at most 5.4 from a strap of its own
-supply. Sign-off read 0.78% (VDD) and 0.91% (VSS) on the routed slice
-(*Sign-off of the slice from a clean checkout*).
+supply. Sign-off read 0.78% (VDD) and 0.67% (VSS) on the routed slice of
+release 1.0 (slice-signoff-8).
 
 Checks
 ------

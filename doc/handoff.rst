@@ -10,7 +10,7 @@ flat timing of the final netlists. Views are never committed.
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN=top-signoff-4
+   make handoff HANDOFF_RUN=top-signoff-6
    make check-liberty
 
 The hand-off runs no flow stage. It reads the final database, DEF, GDS,

@@ -61,3 +61,5 @@ top-route-19,working build between 56cae4c and c6460c9,rop_top,final,,,,0,0,,on 
 top-route-20,working build between 56cae4c and c6460c9,rop_top,final,,,,0,0,,five passes on routed wires chased the mean: skew 44.2 ps
 slice-trim-guard,c6460c9,rop_slice,final,0.0012,0.0,0.0150,0,0,,a pass that widens the spread is taken back: same decisions as slice-retrim-3; skew 22.9 ps
 top-route-21,c6460c9,rop_top,final,0.0591,0.0,0.0161,0,0,,tree trim pass taken back; routed trim 41 drivers then its second pass taken back: skew 21.9 ps
+slice-signoff-8,clean clone of c6460c9 (RTL of 1e6a237),rop_slice,sign-off,0.0357,0.0,0.0138,0,0,20407,SIGNOFF PASS with --record; --release PASS in a run of its own; release 1.0
+top-signoff-6,clean clone of c6460c9 (RTL of 1e6a237),rop_top,sign-off,0.0502,0.0,0.0150,0,0,225469,SIGNOFF PASS with --record; --release PASS in a run of its own; every project check and the Liberty check pass; release 1.0
