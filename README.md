@@ -30,7 +30,7 @@ the same layouts, with nothing pending. The RTL is that of commit 1e6a237
 throughout (*Marettimo-ROP plan*, RTL freeze). *Marettimo-ROP release 1.0*
 lists the deliverables.
 
-| target | limit | measured | run | state |
+| target | limit | measured | run (all on commit c6460c9) | state |
 |---|---|---|---|---|
 | sustained fill rate | 31.95 samples per clock or more | 32.0 | bench `+test=workload`, top-signoff-6 | met |
 | new tiles, touched once | about 7.1 samples per clock (bound, no limit) | 5.27 | bench `+test=newtiles`, top-signoff-6 | recorded |
@@ -61,7 +61,8 @@ lists the deliverables.
 | mutants | 85% of all, 70% of control | slice 93.3% and 100%; top 100% and 95% | slice-signoff-8, top-signoff-6 | met, survivors listed |
 
 The figures of the project checks (check-*) come from the same run of
-`make signoff`. Two slice mutants survive (3 and 27, both argued equivalent
+`make signoff` on a clean clone of commit c6460c9, as do the bench figures
+and both sign-off runs. Two slice mutants survive (3 and 27, both argued equivalent
 at the slice's pins in *Coverage in the bench runs, and the mutant
 survivors*), and one of the top's (97, fill beats numbered above 8, which no
 port shows).
