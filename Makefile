@@ -26,6 +26,7 @@ $(CELLS_DIR)/approved.txt $(CELLS_DIR)/synth_dont_use.txt &: scripts/cell_list.t
 -include mk/model.mk
 -include mk/checks.mk
 -include mk/handoff.mk
+-include mk/eco.mk
 
 # FUNCTION
 

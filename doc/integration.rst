@@ -474,6 +474,15 @@ top-signoff-6 (``check-scan``).
 Known weaknesses and open items
 -------------------------------
 
+* Release 1.0 opens a fill at the east end when its request arrives there,
+  not when the request is sent. With the request waiting for an L2 request
+  credit, a stray beat 8 under its id closes the fill, the real beats are
+  then dropped and counted, and the block hangs: the slice stays in its miss,
+  the quad ports stall and ``rp_ack`` never rises for a later table write or
+  command. Strays numbered 0 to 7 in that window enter the slice uncounted,
+  and strays numbered 9 to 15 are ignored instead of counted. An L2 that sends
+  no beat under an id before it has sampled that id's request never meets it.
+  Release 1.1 mends it.
 * Sign-off judges the drop as a share of 0.7 V, not of 0.63 V. In mV both
   levels stay inside their shares of 0.63 V, and the margin in all is 1.8 mV
   on ``VDD`` and 2.8 mV on ``VSS``.

@@ -203,6 +203,41 @@ beat whose id names no open fill is dropped and counted in
 ``DROPPED_FILL_BEATS``. A beat numbered 9 to 15 under the id of an open fill
 is ignored and not counted.
 
+Open fills. Clocks are counted at the ports: clock ``n`` is the clock period
+that ends at a rising edge of ``clk``, at which the block and the L2 sample
+what stands on the pins in it. A fill opens with its request. If
+``l2f_req_valid`` is high in clock ``n``, the L2 samples the request at the
+edge that ends clock ``n``, and the fill under its id is open for the beats
+that stand on the pins (``l2f_rsp_valid`` high) in clock ``n+1`` and every
+later clock, up to and including clock ``m``, the clock of the beat 8 that
+the block takes under that id. The earliest legal beat of a response is
+therefore in clock ``n+1``. Under the id of a slice whose request is waiting
+at the east end or stands on ``l2f_req_valid``, a beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat on the pins in clock
+     - beat numbered 0 to 8
+     - beat numbered 9 to 15
+   * - ``n`` or earlier (request waiting, or on ``l2f_req_valid``)
+     - dropped and counted
+     - dropped and counted
+   * - ``n+1`` to ``m``
+     - taken (beat 8 in clock ``m`` closes the fill)
+     - ignored, not counted
+   * - ``m+1`` or later, until the next request's clock ``n+1``
+     - dropped and counted
+     - dropped and counted
+
+A beat of the same slice under another line, or while the slice has no
+request, names no open fill and is dropped and counted in every clock. Only a
+taken beat 8 closes a fill, so no beat before clock ``n+1`` can close it. While
+``l2f_link_up`` is low the beats are ignored, as *Link* says, and no request
+is sent. A core reset clears a request that is waiting at the east end with
+the rest of the block, so its fill never opens. Requests of different slices go out
+one a clock, and each fill's clocks count from its own request.
+
 Evict. A tile is written back as beats 0 to 8 in order, each carrying the tile
 address. Beats of different tiles may interleave. A slice that evicts a tile
 sends the fill request for the line's new tile only after every evict beat that

@@ -644,10 +644,21 @@ one fill open because of these holders and its fill buffer. *Protocol models*
 showed that a second open fill can find the holder still full.
 
 The east end registers fill beats at the pins and decodes slice and line from
-``l2f_rsp_id``. It records each slice's open fill when the request reaches
-the east end and closes it with beat 8, and it drops a beat whose id names no
-open fill. Each dropped beat sends a pulse west to ``DROPPED_FILL_BEATS``, which
-sits with the register port.
+``l2f_rsp_id``. It records each slice's fill, with its line, when the request
+reaches the east end, and the record keeps the slice awake until beat 8 is
+taken. The fill opens for beats only with the send: the decode takes a beat
+under the slice's id once the request has stood on ``l2f_req_valid`` for its
+clock and the L2 has sampled it, which is two edges after the send, so a beat
+that stood on the pins in the request's clock or before is dropped. A one-bit
+register and the slice number of the request that the L2 sampled at the last
+edge, beside the request's own output registers and the waiting bit, tell
+these clocks apart, since a slice has only one fill. Beat 8, taken, closes
+the record, and a beat whose id names no open fill is dropped
+(*Marettimo-ROP interface*, Open fills). Each dropped beat sends a pulse west
+to ``DROPPED_FILL_BEATS``, which sits with the register port. Release 1.0
+opened the fill for beats when the request arrived, so that a stray beat
+under the id of a waiting request was taken (*Marettimo-ROP design review*,
+R25).
 
 Table writes and commands. The drain and command controller sits at the west
 end on the core reset. For a write to ``BLEND_STATE0`` or ``BLEND_STATE1`` it:

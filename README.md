@@ -67,6 +67,17 @@ at the slice's pins in *Coverage in the bench runs, and the mutant
 survivors*), and one of the top's (97, fill beats numbered above 8, which no
 port shows).
 
+Known fault of release 1.0. A fill opens at the east end when its request
+arrives there, not when the request is sent on `l2f_req_valid`. If the
+request waits for an L2 request credit and the L2 sends a stray beat 8 under
+its id meanwhile, the stray closes the fill; the real beats are then dropped
+and counted, and the slice, the quad ports and every later table write or
+command hang. Strays numbered 0 to 7 in that window reach the slice
+uncounted, and strays numbered 9 to 15 are ignored instead of counted. It
+needs an L2 that sends a beat that the interface says must be tolerated, and
+no bench run of 1.0 drives one. The 1.0 figures above stand as they were
+measured; release 1.1 mends the fault as an ECO on the 1.0 top.
+
 The hand-off views of both levels are built by `make handoff` (*Hand-off
 views*), and *Marettimo-ROP integration* gives the notes for the GPU.
 
