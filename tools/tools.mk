@@ -5,6 +5,7 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 PNR_HOOKS ?= tools/pnr_hooks.tcl
+PNR_EDIT_HOOKS ?= tools/pnr_edit_hooks.tcl
 
 SYNTH_THREADS ?= 4
 SYNTH_VT ?= RVT LVT
@@ -120,3 +121,41 @@ tools-check:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# SYNTHESIS OF A PATCHED COPY
+
+# A level's RTL from a design file that make writes (an ECO's patched copy), so
+# the file list is read when the recipe runs. $(1) is the level, $(2) the
+# output folder, $(3) the design file, $(4) further inputs.
+json_sources = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + ["+incdir+" + i for i in d.get("inc") or []]))' $(1)
+
+define synth_copy_rules
+$(2)/$(1).v: tools/synth.tcl constraints/$(1).func.sdc $(3) $(CELLS_DIR)/synth_dont_use.txt $(4)
+	@mkdir -p $$(@D)
+	@echo "synthesis of the patched $(1) into $$(@D)"
+	@sources=$$$$($(call json_sources,$(3))) || exit 1; \
+		SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+		$(SYNTH) tools/synth.tcl $(1) $$(@D) $(CELLS_DIR) $$$$sources > $$(@D)/synth.log 2>&1 \
+		|| { tail -40 $$(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $$(@D)/synth.log
+endef
+
+# POINTS AT WHICH TWO NETLISTS DIFFER
+
+# For a functional ECO: the registers, macro pins and ports whose logic the
+# patch changes, from the synthesized netlists of both RTLs. Registers pair by
+# name or behaviour, and a clock gate may stand for an enable, so only real
+# changes are listed. $(1) is the list, $(2) the released netlist, $(3) the
+# patched one, $(4) further libraries.
+define equiv_points_rules
+$(1): $(2) $(3) tools/equiv_points.py $(4)
+	@rm -rf $$(@D)/equiv && mkdir -p $$(@D)/equiv/in
+	@cp $(2) $$(@D)/equiv/in/released.v && cp $(3) $$(@D)/equiv/in/patched.v
+	@cd $$$$(realpath $$(@D)/equiv) && $(EQUIV) in/released.v in/patched.v --top rop_top \
+		$(addprefix --lib ,$(call synth_liberty) $(abspath $(4))) --mode settled --clock clk --clock reg_clk \
+		--threads $(EQUIV_THREADS) --wall $(EQUIV_BUDGET_S) --report report.json --log eqcheck.log \
+		> eqcheck.out 2>&1; status=$$$$?; \
+		[ $$$$status -le 1 ] || { tail -5 eqcheck.out; echo "equivalence search ended with $$$$status"; exit 1; }
+	@python3 tools/equiv_points.py $$(@D)/equiv/report.json > $$@.new && mv $$@.new $$@
+	@echo "$$$$(wc -l < $$@) points differ between the released and the patched netlist"
+endef
