@@ -66,10 +66,12 @@ early-rop_top: $(BUILD)/rop_top/synth/rop_top.v
 
 # SIGN-OFF
 
-# Every level from a clean checkout to GDS, then the sign-off command on each
-# level, slice first, the project checks, and the hand-off views with their
-# Liberty check. Its failures are the next work. SIGNOFF_FLAGS=--record writes
-# each level's figures into runs/signoff.csv. A release run (--release)
+# Every level from a clean checkout to GDS, the released slice and top and
+# then the ECO of release 1.1 on that top, the sign-off command on each, slice
+# first, and the project checks, hand-off views and Liberty check of the
+# layout that release 1.1 hands off (the ECO's top with the released slice).
+# Its failures are the next work. SIGNOFF_FLAGS=--record writes each
+# configuration's figures into runs/signoff.csv. A release run (--release)
 # compares its figures with that record, so it goes in a run of its own after
 # the recorded one. HANDOFF_RUN names the run in the views' manifest.
 SIGNOFF_FLAGS ?=
@@ -78,17 +80,18 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) finish-rop_slice views-rop_slice
 	$(MAKE) finish-rop_top views-rop_top
+	$(MAKE) eco1-finish
 	status=0; \
-	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(LEVELS) $(ECO1); do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) handoff && $(MAKE) check-liberty || status=1; \
+	$(MAKE) -k checks check-eco1-frozen $(ECO1_RELEASE_VARS) || status=1; \
+	$(MAKE) handoff $(ECO1_RELEASE_VARS) && $(MAKE) check-liberty $(ECO1_RELEASE_VARS) || status=1; \
 	exit $$status
 
 # CI
 
-CI_TARGETS := bench-rop_slice bench-rop_top place-rop_slice check-floorplan-rop_slice check-placed-rop_slice equiv-place-rop_slice \
+CI_TARGETS := bench-rop_slice bench-rop_top bench-rop_top_eco1 place-rop_slice check-floorplan-rop_slice check-placed-rop_slice equiv-place-rop_slice \
 	early-rop_slice synth-rop_top early-rop_top
 
 .PHONY: ci-targets ci

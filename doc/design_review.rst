@@ -26,6 +26,16 @@ and the reset, L2 channel, tile format and register port sections of the
 interface. The lanes, the recompressor, the spine and the arbiters were not
 part of it.
 
+R25 is a fault of release 1.0, found by reading the RTL of the fill channel
+against the interface after the release, and mended in release 1.1 by an ECO
+on the 1.0 top. R26 to R30 came from a reading of that fix by a reviewer who
+had no part in it, with the requirements, the interface, the plan's fill
+section and the patch in hand. It worked the request held for credits with
+strays at each window edge, the earliest legal response, two slices' requests,
+core reset and link down with a request waiting, by hand and in a short
+simulation of the east end of its own, and read the flush and invalidate case
+without finishing it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -289,3 +299,63 @@ part of it.
      - low
      - None. They cost area and repair buffers, not function.
      - Layout runs in runs/.
+   * - R25
+     - Release 1.0 opens a fill at the east end when the request arrives
+       there. With the L2 holding all 8 request credits, slice 2 misses on
+       line 5 and its request waits. A stray beat 8 under id 0x085 matches
+       the record and closes it, so the nine real beats that follow the
+       credit are dropped and counted, slice 2 never leaves its miss, and the
+       quad ports and every later table write or command hang. Strays 0 to 7
+       in that window enter the slice uncounted, strays 9 to 15 are ignored
+       instead of counted, and beats in the two clocks after the arrival are
+       taken before the L2 can have seen the request.
+     - medium
+     - The interface defines the clocks in which a fill is open (*Open
+       fills*). The decode matches only fills whose request stood on
+       ``l2f_req_valid`` before the clock of the beat, which the waiting bit,
+       the request's output registers and a new register of the request that
+       the L2 sampled tell apart. The record that keeps the slice awake still
+       opens at the arrival. Release 1.1, an ECO on the 1.0 top.
+     - ``+test=stray_window`` (fails on the 1.0 RTL, passes on the patched
+       RTL and netlists).
+   * - R26
+     - A second beat 8 under the id of an open fill, in its window, is taken
+       and closes the fill before the response's own beat 8, and the fill
+       buffer then waits for beats that never come.
+     - medium
+     - The interface now requires the L2 to send no other beat 0 to 8 under
+       the id of an open fill. The block cannot tell such a beat from the
+       response's own.
+     - Not testable against a conforming L2. The bench's L2 model never
+       sends one.
+   * - R27
+     - ``fill_live`` adds gates ahead of the decode's slice multiplexer, on
+       the paths from the pin registers into ``fd_valid`` of slices 3 and 7,
+       the fill registers of column 2, ``fill_open`` and the dropped-beat
+       pulse.
+     - low
+     - None in the RTL. The ECO's timing is checked at sign-off.
+     - ECO sign-off (setup at SS).
+   * - R28
+     - ``seen_slice`` has no reset and loads in every clock. It is read only
+       under ``seen_valid``, which is reset.
+     - low
+     - None.
+     - ``make check-xreset-rop_top`` on the patched RTL and the ECO netlist.
+   * - R29
+     - The documents used "open fill" both for the window of *Open fills* and
+       for the record from the arrival to beat 8, said in one place that the
+       fill channel drops beats while the link is low where it ignores them,
+       and gave the plan's window as "two edges after the send" without
+       naming the clocks.
+     - low
+     - The record is now the fill record, the reset section says ignores,
+       and the plan names clocks ``n``, ``n+1`` and ``n+2``.
+     - Reading of the documents.
+   * - R30
+     - When the fix was read, the bench had no run that sends a stray under
+       a waiting request's id, and the ECO had no sign-off configuration.
+     - high
+     - ``+test=stray_window`` in the ECO's bench patch, and the ECO's own
+       sign-off configuration with a frozen table.
+     - ``+test=stray_window``, ECO sign-off.

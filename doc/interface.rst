@@ -75,7 +75,7 @@ A register-port reset alone:
 * leaves quads, pixels, lines and the L2 channels untouched.
 
 No port accepts a transfer while the logic behind it is in reset: the quad ports
-hold ready low, the fill channel drops beats while ``l2f_link_up`` is low, and no
+hold ready low, the fill channel ignores beats while ``l2f_link_up`` is low, and no
 register request is honored while either side of the handshake is in reset.
 
 Quad ports
@@ -232,11 +232,15 @@ at the east end or stands on ``l2f_req_valid``, a beat:
 
 A beat of the same slice under another line, or while the slice has no
 request, names no open fill and is dropped and counted in every clock. Only a
-taken beat 8 closes a fill, so no beat before clock ``n+1`` can close it. While
+taken beat 8 closes a fill, so no beat before clock ``n+1`` can close it.
+From clock ``n+1`` to ``m`` every beat numbered 0 to 8 under the fill's id is
+taken as a beat of its response, so the L2 must send no other such beat under
+that id in those clocks: a second beat 8 there would close the fill before its
+own beats arrive. While
 ``l2f_link_up`` is low the beats are ignored, as *Link* says, and no request
 is sent. A core reset clears a request that is waiting at the east end with
 the rest of the block, so its fill never opens. Requests of different slices go out
-one a clock, and each fill's clocks count from its own request.
+at most one a clock, and each fill's clocks count from its own request.
 
 Evict. A tile is written back as beats 0 to 8 in order, each carrying the tile
 address. Beats of different tiles may interleave. A slice that evicts a tile

@@ -621,7 +621,7 @@ sees a credit that is newer than the idle bit beside it.
 
 Wake. Each column stage registers ``ctl_wake`` for its two slices. It is high
 while the west end wakes the slice (a quad for it in a port buffer, any of its
-credits out, or a drain running), while the east end holds an open fill for it,
+credits out, or a drain running), while the east end holds a fill record for it,
 or while the column holds evict beats of the slice without their ``ev_done``.
 
 Evict beats share one eastward bus. The slice's two slot credits stand for a
@@ -645,14 +645,14 @@ showed that a second open fill can find the holder still full.
 
 The east end registers fill beats at the pins and decodes slice and line from
 ``l2f_rsp_id``. It records each slice's fill, with its line, when the request
-reaches the east end, and the record keeps the slice awake until beat 8 is
-taken. The fill opens for beats only with the send: the decode takes a beat
-under the slice's id once the request has stood on ``l2f_req_valid`` for its
-clock and the L2 has sampled it, which is two edges after the send, so a beat
-that stood on the pins in the request's clock or before is dropped. A one-bit
-register and the slice number of the request that the L2 sampled at the last
-edge, beside the request's own output registers and the waiting bit, tell
-these clocks apart, since a slice has only one fill. Beat 8, taken, closes
+reaches the east end, and this fill record keeps the slice awake until
+beat 8 is taken. The fill opens for beats only with the send. If the request
+stands on ``l2f_req_valid`` in clock ``n``, the pin registers take the fill's
+first beat at the edge that ends clock ``n+1`` and the decode matches it in
+clock ``n+2``. A beat that stood on the pins in clock ``n`` or before is
+dropped. The waiting bit, the request's own output registers, and a one-bit
+register with the slice number of the request that the L2 sampled at the last
+edge tell these clocks apart, since a slice has only one fill. Beat 8, taken, closes
 the record, and a beat whose id names no open fill is dropped
 (*Marettimo-ROP interface*, Open fills). Each dropped beat sends a pulse west
 to ``DROPPED_FILL_BEATS``, which sits with the register port. Release 1.0

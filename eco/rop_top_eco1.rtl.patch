@@ -1,13 +1,12 @@
 --- a/rtl/rop_fill_arbiter.sv
 +++ b/rtl/rop_fill_arbiter.sv
-@@ -1,4 +1,5 @@
+@@ -1,4 +1,4 @@
 -// Fill-request arbiter: records each slice's open fill and sends requests round-robin.
-+// Fill-request arbiter: records each slice's fill, sends requests round-robin,
-+// and tells the decode in which clocks each fill is open for beats.
++// Fill-request arbiter: records each slice's fill and sends requests round-robin.
  module rop_fill_arbiter (
    input  logic            clk,
    input  logic            rst_n,
-@@ -10,9 +11,10 @@
+@@ -10,9 +10,10 @@
    input  logic [25:0]     request_tile,
    input  logic [5:0]      request_line,
  
@@ -20,7 +19,7 @@
    output logic [7:0][5:0] fill_line,
  
    // L2 FILL REQUESTS
-@@ -35,6 +37,8 @@
+@@ -35,6 +36,8 @@
    logic [7:0]  arrived;
    logic [25:0] grant_tile;
    logic [5:0]  grant_line;
@@ -29,7 +28,7 @@
  
    // CREDIT INPUT
    always_ff @(posedge clk) begin
-@@ -45,13 +49,28 @@
+@@ -45,13 +48,28 @@
      end
    end
  
@@ -59,7 +58,7 @@
    always_ff @(posedge clk) begin
      for (int s = 0; s < 8; s++) begin
        if (!rst_n) begin
-@@ -131,4 +150,17 @@
+@@ -131,4 +149,17 @@
      end
    end
  
@@ -124,3 +123,14 @@
      .fill_line    (open_line),
      .fill_close   (fill_close),
      .beat_match   (fill_match),
+@@ -903,8 +905,8 @@
+   assign l2e_beat = evict_beat[4];
+   assign l2e_data = evict_data[4];
+ 
+-  // An open fill keeps its slice awake, so every fill beat finds the slice's
+-  // clock running.
++  // A fill record keeps its slice awake from the request's arrival, so every
++  // fill beat finds the slice's clock running.
+   assign wake_east[4] = fill_open;
+   assign link_chain[4] = {l2e_link_up, l2f_link_up};
+   assign credit_chain[4] = 8'h00;

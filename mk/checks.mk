@@ -20,8 +20,12 @@ FINAL_SLICE_LEF ?= $(BUILD)/rop_slice/views/rop_slice.lef
 LEVEL_NETLISTS_rop_slice ?= $(FINAL_NETLIST_rop_slice)
 LEVEL_NETLISTS_rop_top ?= $(FINAL_NETLIST_rop_slice) $(FINAL_NETLIST_rop_top)
 
-# RTL as the design files list it, without a clock-gate model of their own
-check_rtl = $(filter-out %/ICGx2_ASAP7_75t_R.sv,$(call design_sources,$(1)))
+# RTL as the design files list it, without a clock-gate model of their own.
+# An ECO's checks read the design file of its patched copy.
+CHECK_DESIGN_rop_slice ?= designs/rop_slice.json
+CHECK_DESIGN_rop_top ?= designs/rop_top.json
+design_file_sources = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + ["+incdir+" + i for i in d.get("inc") or []]))' $(1)))
+check_rtl = $(filter-out %/ICGx2_ASAP7_75t_R.sv,$(call design_file_sources,$(CHECK_DESIGN_$(1))))
 
 MACRO_MODELS := $(addprefix model/macros/,$(addsuffix .v,$(SLICE_MACROS)))
 SIM_CELLS := $(CHECKS_DIR)/cells
@@ -77,7 +81,7 @@ XRESET_RTL_$(1) ?= $$(call check_rtl,$(1))
 check-xreset-$(1): $(SIM_CELLS)/cells.v
 	@mkdir -p $(CHECKS_DIR)/$(1)/xreset
 	@$$(call need_files,$$(XRESET_NETLISTS_$(1)))
-	@test -n "$$(strip $$(XRESET_RTL_$(1)))" || { echo "no RTL sources for $(1) in designs/$(1).json"; echo FAIL; exit 1; }
+	@test -n "$$(strip $$(XRESET_RTL_$(1)))" || { echo "no RTL sources for $(1) in $$(CHECK_DESIGN_$(1))"; echo FAIL; exit 1; }
 	@$(call sim_run,reset_xcheck_$(1)) +view=rtl \
 		$$(XRESET_RTL_$(1)) $(SIM_CELLS)/cells.v $(SIM_CELLS)/icg_closed.v $(MACRO_MODELS) scripts/reset_xcheck.sv \
 		> $(CHECKS_DIR)/$(1)/xreset/rtl.log 2>&1; \
@@ -164,7 +168,7 @@ POWER_SLICE_SPEF ?= $(FINAL_SPEF_rop_slice)
 POWER_TOP_SPEF ?= $(FINAL_SPEF_rop_top)
 POWER_SDC ?= constraints/rop_top.func.sdc
 POWER_BENCH_RTL ?= $(call check_rtl,rop_top)
-POWER_BENCH ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/rop_top.json 2>/dev/null)
+POWER_BENCH ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECK_DESIGN_rop_top) 2>/dev/null)
 POWER_WORKLOAD_SAIF ?= $(POWER_DIR)/workload.saif
 POWER_WORKLOAD_SCOPE ?= rop_tb/dut
 POWER_IDLE_SAIF ?= $(POWER_DIR)/idle.saif
@@ -183,7 +187,7 @@ endef
 # The workload run gives its measured window on the RTL.
 $(POWER_DIR)/window.txt: $(POWER_BENCH_RTL) $(POWER_BENCH) $(SIM_CELLS)/cells.v
 	@mkdir -p $(@D)
-	@test -n "$(strip $(POWER_BENCH))" || { echo "no bench files in designs/rop_top.json"; echo FAIL; exit 1; }
+	@test -n "$(strip $(POWER_BENCH))" || { echo "no bench files in $(CHECK_DESIGN_rop_top)"; echo FAIL; exit 1; }
 	@$(call sim_run,rop_tb) $(POWER_BENCH_RTL) $(MACRO_MODELS) $(SIM_CELLS)/icg.v $(SIM_CELLS)/cells.v \
 		$(POWER_BENCH) +test=workload > $(@D)/workload_rtl.log 2>&1 \
 		|| { tail -5 $(@D)/workload_rtl.log; echo "workload run failed on the RTL"; echo FAIL; exit 1; }

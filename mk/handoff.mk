@@ -6,15 +6,19 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_WORK := $(BUILD)/handoff.work
 
+# Build folder of each level's final layout; an ECO hands off its own.
+HANDOFF_BUILD_rop_slice ?= $(BUILD)/rop_slice
+HANDOFF_BUILD_rop_top ?= $(BUILD)/rop_top
+
 # Inputs. The hand-off runs no flow stage, so a missing input stops it
 # rather than starting the layout again.
-HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/final/$(level),.odb .def .gds .v .spef) \
+HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_BUILD_$(level))/final/$(level),.odb .def .gds .v .spef) \
 		$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc)) \
 	$(SLICE_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/rop_slice_$(corner).lib) \
 	signoff/rop_top.sources.toml
 
 # Router session on a final database
-handoff_session = $(call flow_env,$(1)) HANDOFF_LEVEL=$(1) $(3) $(PNR) -threads $(FLOW_THREADS) -exit flow/handoff/$(2).tcl \
+handoff_session = $(call flow_env,$(1)) BUILD_DIR=$(HANDOFF_BUILD_$(1)) HANDOFF_LEVEL=$(1) $(3) $(PNR) -threads $(FLOW_THREADS) -exit flow/handoff/$(2).tcl \
 	> $(BUILD)/$(1)/logs/handoff-$(4).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/handoff-$(4).log; exit 1; }
 
 # The new views replace the old folder only once the manifest is written.
@@ -27,9 +31,8 @@ handoff:
 	@rm -rf $(HANDOFF_DIR).new $(HANDOFF_WORK)
 	@mkdir -p $(addprefix $(HANDOFF_DIR).new/,$(LEVELS)) $(HANDOFF_WORK) $(addsuffix /logs,$(addprefix $(BUILD)/,$(LEVELS)))
 	@echo "hand-off of $(LEVELS) into $(HANDOFF_DIR)"
-	@for level in $(LEVELS); do \
-		for ext in gds v spef; do cp $(BUILD)/$$level/final/$$level.$$ext $(HANDOFF_DIR).new/$$level/ || exit 1; done; \
-	done
+	@$(foreach level,$(LEVELS),for ext in gds v spef; do \
+		cp $(HANDOFF_BUILD_$(level))/final/$(level).$$ext $(HANDOFF_DIR).new/$(level)/ || exit 1; done;)
 	@cp $(SLICE_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/rop_slice_$(corner).lib) $(HANDOFF_DIR).new/rop_slice/
 	@for mode in $(HANDOFF_MODES); do \
 		$(call handoff_session,rop_slice,constraints,HANDOFF_SDC=constraints/rop_slice.$$mode.sdc \
@@ -43,7 +46,7 @@ handoff:
 			VIEW_LIB=$(HANDOFF_DIR).new/rop_top/rop_top_$$corner.lib VIEW_LEF=$(HANDOFF_DIR).new/rop_top/rop_top.lef,views-$$corner); \
 	done
 	@grep -h "^top views:" $(BUILD)/rop_top/logs/handoff-views-ss.log
-	@python3 scripts/bump_grid.py $(BUILD)/rop_top/final/rop_top.def --sources signoff/rop_top.sources.toml \
+	@python3 scripts/bump_grid.py $(HANDOFF_BUILD_rop_top)/final/rop_top.def --sources signoff/rop_top.sources.toml \
 		--map $(HANDOFF_DIR).new/rop_top/rop_top.bumps.csv
 	@python3 scripts/handoff_manifest.py $(HANDOFF_DIR).new --run "$(HANDOFF_RUN)"
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mv $(HANDOFF_DIR).new $(HANDOFF_DIR)

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the design file of a patched copy of the sources.
-
-usage: eco_design.py DESIGN.json COPY_DIR [--plusarg ARGS]...
-
-The RTL, bench and model files that the design file names are taken from
-COPY_DIR (the copy to which make applied the ECO's patches); every other entry
-stays as it is. Each --plusarg adds one bench run. A file that the copy lacks
-stops the script, so the copy can't silently fall back to the released file.
-"""
 import argparse
 import json
 import os
@@ -16,6 +7,9 @@ import sys
 COPIED = ("rtl/", "tb/", "model/", "tests/")
 
 
+# Design file of the patched copy: the RTL, bench and model files come from the
+# copy, and a file that the copy lacks stops the script rather than falling
+# back to the released one.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
