@@ -76,17 +76,30 @@ early-rop_top: $(BUILD)/rop_top/synth/rop_top.v
 # the recorded one. HANDOFF_RUN names the run in the views' manifest.
 SIGNOFF_FLAGS ?=
 
+# The three sign-off runs go side by side, since each spends most of its time
+# in a few long checks of its own. They start five minutes apart, the top
+# first, so that they end far apart and each writes its record of
+# runs/signoff.csv alone (the slice's run takes about 15 minutes, each top's
+# about 70).
+SIGNOFF_CORES_EACH ?= 5
+SIGNOFF_ORDER := rop_top rop_slice $(ECO1)
+
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-rop_slice views-rop_slice
 	$(MAKE) finish-rop_top views-rop_top
 	$(MAKE) eco1-finish
-	status=0; \
-	for config in $(LEVELS) $(ECO1); do \
-		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	@mkdir -p $(BUILD)/signoff
+	status=0; pids=""; \
+	for config in $(SIGNOFF_ORDER); do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_FLAGS) \
+			> $(BUILD)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+		sleep 300; \
 	done; \
-	$(MAKE) -k checks check-eco1-frozen $(ECO1_RELEASE_VARS) || status=1; \
-	$(MAKE) handoff $(ECO1_RELEASE_VARS) && $(MAKE) check-liberty $(ECO1_RELEASE_VARS) || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_ORDER); do tail -1 $(BUILD)/signoff/$$config.log; done; \
+	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco1-handoff || status=1; \
 	exit $$status
 
 # CI

@@ -396,7 +396,8 @@ Cells by kind
 -------------
 
 ``scripts/cell_kinds.tcl`` reads a level's final DEF and counts its
-instances by kind: logic from synthesis, gates remapped by repair, ties,
+instances by kind: logic from synthesis, gates remapped by repair, the gates
+and leaf buffers of a functional ECO (``eco1_cell_*``, ``eco1_leaf_*``), ties,
 flops, lockup latches, clock gates, clock-tree buffers, hold buffers,
 repeaters, port buffers, taps, fillers, decaps and macros. The kind follows
 from the master and from the name that synthesis or the flow step gave the

@@ -110,3 +110,14 @@ check-eco1-frozen:
 	@cmp -s $(ECO1_DIR)/frozen.toml signoff/$(ECO1).frozen.toml \
 		|| { echo "frozen: signoff/$(ECO1).frozen.toml differs from the patch stage's summary"; echo FAIL; exit 1; }
 	@echo PASS
+
+# CHECKS AND HAND-OFF OF RELEASE 1.1
+
+ECO1_CHECKS ?= checks check-eco1-frozen
+
+.PHONY: eco1-checks eco1-handoff
+eco1-checks:
+	$(MAKE) -k $(ECO1_CHECKS) $(ECO1_RELEASE_VARS)
+
+eco1-handoff:
+	$(MAKE) handoff $(ECO1_RELEASE_VARS) && $(MAKE) check-liberty $(ECO1_RELEASE_VARS)

@@ -83,15 +83,17 @@ proc matches_any {name patterns} {
 # LAYOUT NAMES
 # Clock-tree names come from the tree builder (clkbuf_*), the top's trunk,
 # H-tree, pad and trim buffers (clock_*) and the slice's pocket taps
-# (*_clock_tap). The rest come from repair and port buffering.
+# (*_clock_tap). The gates and leaf buffers of a functional ECO are named
+# eco1_cell_* and eco1_leaf_*. The rest come from repair and port buffering.
 set tree_names {clkbuf_* clkload* clock_* *_clock_tap}
 set hold_names {hold*}
 set port_names {input* output* scan_en_buffer* test_mode_buffer*}
 set repeater_names {rebuffer* load_slew* max_length* split* wire* fanout*}
 set remap_names {remap*}
+set eco_names {eco*_cell_* eco*_leaf_*}
 
 proc layout_kind {name master on_clock_net} {
-    global tree_names hold_names port_names repeater_names remap_names
+    global tree_names hold_names port_names repeater_names remap_names eco_names
     set family [family $master]
     switch -- $family {
         macro      { return macros }
@@ -112,11 +114,13 @@ proc layout_kind {name master on_clock_net} {
             if {[matches_any $name $repeater_names]} { return repeaters }
             if {[from_synthesis $name]} { return logic }
             if {[matches_any $name $remap_names]} { return remapped }
+            if {[matches_any $name $eco_names]} { return eco_patch }
             return other
         }
         gate {
             if {[from_synthesis $name]} { return logic }
             if {[matches_any $name $remap_names]} { return remapped }
+            if {[matches_any $name $eco_names]} { return eco_patch }
             return other
         }
     }
@@ -205,7 +209,8 @@ proc count_layout {path} {
     }
 
     # REPORT
-    set cell_kinds {logic remapped ties flops lockup_latches clock_gates clock_tree hold_buffers repeaters port_buffers}
+    set cell_kinds {logic remapped eco_patch ties flops lockup_latches clock_gates clock_tree hold_buffers repeaters \
+        port_buffers}
     set placed 0
     foreach kind $cell_kinds {
         set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]

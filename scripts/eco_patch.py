@@ -405,15 +405,23 @@ def main():
             fail(f"new {new.instances[instance][0]} {instance} is not a flop")
 
     # Nets of the layout by value, so that a cone stops where the layout
-    # already has its logic
+    # already has its logic. Of the nets along a buffer chain, which all
+    # carry one value, the one at the head of the chain is taken, so that the
+    # patch reads a signal where it starts and not at the far end of its
+    # repeaters (at an output port, say).
     layout_nets = {}
     for net in sorted(final.driver):
         kind, instance, pin = final.driver[net]
-        if kind == "pin" and final.instances[instance][0].startswith(("TIE", "FILL", "TAP", "DECAP")):
+        cell = final.instances[instance][0] if kind == "pin" else ""
+        if cell.startswith(("TIE", "FILL", "TAP", "DECAP")):
             continue
         value = final.value(net)
-        if value not in (0, MASK):
-            layout_nets.setdefault(value, net)
+        if value in (0, MASK):
+            continue
+        rank = 1 if re.match(r"^(BUF|HB)", cell) or kind == "port" else 0
+        if value not in layout_nets or rank < layout_nets[value][0]:
+            layout_nets[value] = (rank, net)
+    layout_nets = {value: net for value, (rank, net) in layout_nets.items()}
 
     # gates of the new cones, up to registers, macros, ports and nets that the
     # layout has; the roots of changed endpoints are always built anew
