@@ -31,8 +31,8 @@ foreach inst $eco_new_cells {
 flush $summary
 
 # PLACE AND ROUTE THE EDIT
-# Released cells are locked while the new ones are legalised, so that none
-# of them moves to make room.
+# Released cells are locked while the new ones and the repair's buffers are
+# legalised, so that none of them moves to make room.
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![string match FILLER* [[$inst getMaster] getName]]
@@ -42,9 +42,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set routed [route_layout_edits -route_time_limit $route_time_limit]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 puts $summary "edit_route $routed"
 report_checks -path_delay max -corner slow -group_path_count 10 > [report_path edit_setup_slow.rpt]
 report_checks -path_delay min -corner fast -group_path_count 10 > [report_path edit_hold_fast.rpt]
@@ -69,6 +66,9 @@ repair_layout_edits -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_ma
   -route_time_limit $route_time_limit -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 foreach inst $held_insts {
   $inst setDoNotTouch 0
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_antennas -report_file [report_path eco_antennas.rpt]
 
