@@ -12,6 +12,9 @@ SYNTH_VT ?= RVT LVT
 SYNTH_EFFORT ?= medium
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1800
+# The equivalence checker's solver alone, for the ECO's exact comparison of two
+# nets: SOLVER FILE.cnf FILE.proof, exit 10 satisfiable and 20 unsatisfiable.
+SAT_SOLVER ?= $(EQUIV) sat
 
 BUILD ?= build
 CELLS_DIR ?= $(BUILD)/cells
