@@ -49,7 +49,8 @@ $(ECO1_EDITS): scripts/eco_patch.py $(ECO1_POINTS) $(ECO1_SYNTH) $(BUILD)/rop_to
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --old $(NETLIST_rop_top) --new $(ECO1_SYNTH) \
 		--final $(BUILD)/rop_top/final/rop_top.v --liberty $(ECO1_LIBERTY) --lef $(SLICE_LEF) \
-		--points $(ECO1_POINTS) --tcl $@.new --report $(@D)/patch.txt && mv $@.new $@
+		--points $(ECO1_POINTS) --solver "$(SAT_SOLVER)" --work $(@D)/miter \
+		--tcl $@.new --report $(@D)/patch.txt && mv $@.new $@
 
 STAMP_FILES_eco1-patch = flow/rop_top/setup.tcl flow/rop_top_eco1/patch.tcl flow/rop_top_eco1/edits.tcl \
 	$(FLOW_COMMON) $(PNR_EDIT_HOOKS) $(BUILD)/rop_top/flow.sdc $(ECO1_EDITS)

@@ -5,6 +5,7 @@ import gzip
 import hashlib
 import os
 import re
+import subprocess
 import sys
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
@@ -68,6 +69,12 @@ def lef_directions(path):
 
 
 # CELL FUNCTIONS
+
+# Drive strength and threshold voltage don't change a cell's function.
+def cell_family(cell):
+    found = re.match(r"^(.+?)(x\d+|xp\d+)(f)?_ASAP7_75t_\w+$", cell)
+    return found.group(1) if found else cell
+
 
 # Cones are compared by value on random patterns: synthesis restructures
 # logic that the patch does not touch, so equal cones seldom look alike. The
@@ -326,6 +333,88 @@ class Design:
         return result
 
 
+# EXACT COMPARISON OF TWO NETS
+
+# Two nets of different netlists, each expanded through its gates down to
+# registers, macro pins, ports and ties, are equal if the solver finds no
+# assignment of the shared leaves under which they differ.
+class Miter:
+    def __init__(self, solver, work):
+        self.solver = solver
+        self.work = work
+        self.calls = 0
+
+    def leaf_key(self, design, net):
+        if net.startswith("CONST:"):
+            return None
+        kind, instance, pin = design.driver[net]
+        if kind == "port":
+            return f"port:{instance}"
+        if design.is_leaf_cell(design.instances[instance][0]):
+            return f"leaf:{instance}:{pin}"
+        return None
+
+    def encode(self, design, tag, net, variables, clauses, leaves):
+        key = (tag, net)
+        if key in variables:
+            return variables[key]
+        if net.startswith("CONST:"):
+            variable = len(variables) + 1
+            variables[key] = variable
+            clauses.append([variable] if net.endswith("1") else [-variable])
+            return variable
+        if net not in design.driver:
+            fail(f"undriven net {net}")
+        leaf = self.leaf_key(design, net)
+        if leaf is not None:
+            if leaf not in leaves:
+                leaves[leaf] = len(variables) + 1
+                variables[("leaf", leaf)] = leaves[leaf]
+            variables[key] = leaves[leaf]
+            return leaves[leaf]
+        kind, instance, pin = design.driver[net]
+        cell, pins = design.instances[instance]
+        inputs = sorted(input_pin for input_pin in pins if design.direction(cell, input_pin) != "output")
+        input_variables = [self.encode(design, tag, pins[input_pin][0], variables, clauses, leaves)
+                           for input_pin in inputs]
+        variable = len(variables) + 1
+        variables[key] = variable
+        if cell not in design.compiled:
+            design.compiled[cell] = {output: compile_function(text)
+                                     for output, text in design.functions.get(cell, {}).items()}
+        function = design.compiled[cell][pin]
+        for row in range(1 << len(inputs)):
+            values = {input_pin: MASK if row >> index & 1 else 0 for index, input_pin in enumerate(inputs)}
+            output = function(values) != 0
+            clause = [-input_variables[index] if row >> index & 1 else input_variables[index]
+                      for index in range(len(inputs))]
+            clause.append(variable if output else -variable)
+            clauses.append(clause)
+        return variable
+
+    def equal(self, first, first_net, second, second_net):
+        variables = {}
+        clauses = []
+        leaves = {}
+        one = self.encode(first, "first", first_net, variables, clauses, leaves)
+        two = self.encode(second, "second", second_net, variables, clauses, leaves)
+        clauses.append([one, two])
+        clauses.append([-one, -two])
+        self.calls += 1
+        path = os.path.join(self.work, f"miter_{self.calls}")
+        with open(path + ".cnf", "w") as handle:
+            handle.write(f"p cnf {len(variables)} {len(clauses)}\n")
+            for clause in clauses:
+                handle.write(" ".join(str(literal) for literal in clause) + " 0\n")
+        result = subprocess.run(self.solver.split() + [path + ".cnf", path + ".proof"],
+                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        if result.returncode == 20:
+            return True
+        if result.returncode == 10:
+            return False
+        fail(f"the solver ended with {result.returncode} on {path}.cnf")
+
+
 # PATCH
 
 def main():
@@ -336,6 +425,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", required=True, help="LEF of the hardened blocks")
     parser.add_argument("--points", required=True, help="points at which the equivalence checker found the netlists to differ")
+    parser.add_argument("--solver", required=True,
+                        help="SAT solver command, called as SOLVER FILE.cnf FILE.proof; exit 10 satisfiable, 20 not")
+    parser.add_argument("--work", required=True, help="folder for the solver's files")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -404,7 +496,7 @@ def main():
         if not re.match(r"^DFF", new.instances[instance][0]):
             fail(f"new {new.instances[instance][0]} {instance} is not a flop")
 
-    # Nets of the layout by value, so that a cone stops where the layout
+    # Nets of the layout by value, so that a cone can stop where the layout
     # already has its logic. Of the nets along a buffer chain, which all
     # carry one value, the one at the head of the chain is taken, so that the
     # patch reads a signal where it starts and not at the far end of its
@@ -423,12 +515,20 @@ def main():
             layout_nets[value] = (rank, net)
     layout_nets = {value: net for value, (rank, net) in layout_nets.items()}
 
-    # gates of the new cones, up to registers, macros, ports and nets that the
-    # layout has; the roots of changed endpoints are always built anew
+    # gates of the new cones, up to registers, macros, ports, the cells that
+    # the RTL instantiates by name (the reset bypasses), and nets of the
+    # layout that the solver proves equal. Equal values on the random
+    # patterns alone are not enough: a cone that differs only in a rare case
+    # (a beat 8 that matches the line of a waiting request) looks like the
+    # released one on them.
+    os.makedirs(args.work, exist_ok=True)
+    miter = Miter(args.solver, args.work)
     gates = []
     seen = set()
     leaves = set()
+    named = {}
     reused = {}
+    refused = []
     roots = {new_points[point] for point, _ in changed}
 
     def collect(net):
@@ -440,10 +540,18 @@ def main():
         if kind == "port" or new.is_leaf_cell(new.instances[instance][0]):
             leaves.add(net)
             return
-        if net not in roots and new.value(net) in layout_nets:
-            reused[net] = layout_nets[new.value(net)]
+        if not re.match(r"^_\d+_$", instance) and "$" not in instance and instance in final.instances:
+            if cell_family(final.instances[instance][0]) != cell_family(new.instances[instance][0]):
+                fail(f"{instance} is a {final.instances[instance][0]} in the layout")
+            named[net] = (instance, pin)
             leaves.add(net)
             return
+        if net not in roots and new.value(net) in layout_nets:
+            if miter.equal(new, net, final, layout_nets[new.value(net)]):
+                reused[net] = layout_nets[new.value(net)]
+                leaves.add(net)
+                return
+            refused.append(net)
         if instance in seen:
             return
         seen.add(instance)
@@ -460,6 +568,8 @@ def main():
     def database_reference(net):
         if net in reused:
             return f"{{layout {{{reused[net]}}}}}"
+        if net in named:
+            return f"{{pin {{{named[net][0]}}} {{{named[net][1]}}}}}"
         kind, instance, pin = new.driver[net]
         if kind == "port":
             if net not in final.ports:
@@ -550,7 +660,9 @@ def main():
         handle.write(f"clock gates kept from the layout: {len(gone_gates)}\n")
         handle.write(f"cone gates: {len(gates)}\n")
         handle.write(f"cone leaves: {len(leaves)}\n")
-        handle.write(f"cone leaves on nets of the layout: {len(reused)}\n")
+        handle.write(f"cone leaves on cells named in the RTL: {len(named)}\n")
+        handle.write(f"cone leaves on nets of the layout, proved equal: {len(reused)}\n")
+        handle.write(f"nets of the layout alike on the patterns but proved different: {len(refused)}\n")
         for point, state in changed:
             handle.write(f"endpoint {state}: {point[1]} {point[2] or ''}\n")
         for instance in new_registers:

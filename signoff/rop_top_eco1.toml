@@ -10,17 +10,17 @@ synth = "build/rop_top_eco1/synth/rop_top.v"
 def = "build/rop_top_eco1/final/rop_top.def"
 gds = "build/rop_top_eco1/final/rop_top.gds"
 
-# What the ECO may change of the released layout: the patch's 77 gates, four
-# registers and 47 leaf buffers, and a quarter of that again for the repair
-# of their wires; the 39 gates that the patch leaves dead; no released cell
-# resized or moved.
+# What the ECO may change of the released layout: the patch's 86 gates, four
+# registers and 47 leaf buffers (137 cells), and a quarter of that again for
+# the repair of their wires; the 82 gates that the patch leaves dead; no
+# released cell resized or moved.
 [[goal]]
 figure = "cells_added"
-max = 160
+max = 171
 
 [[goal]]
 figure = "cells_removed"
-max = 39
+max = 82
 
 [[goal]]
 figure = "cells_resized"
