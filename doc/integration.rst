@@ -9,6 +9,29 @@ spine, the L2 arbiters and the register port. These notes give what the GPU
 needs to place, feed and time the block. The ports, registers and protocols
 are fixed in *Marettimo-ROP interface*, and we do not repeat them here.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the final layout of release 1.0 that makes a fill
+open only with its request (*Marettimo-ROP interface*, Open fills). A beat
+that stands on the pins in the request's own clock or earlier, under the id
+of a request that is waiting for an L2 request credit or standing on
+``l2f_req_valid``, is now dropped and counted in ``DROPPED_FILL_BEATS``, and
+a stray beat 8 there no longer closes the fill. An L2 that answers no
+earlier than the clock after it samples the request, as the interface asks,
+sees the same block as in release 1.0.
+
+* Ports, pins, pin order, outline and the power grid are those of release
+  1.0, which the ECO's sign-off holds in its frozen table. The bump map is
+  unchanged.
+* The clock tree is that of release 1.0 with four new registers on a leaf
+  net of the east end. The top's chain from ``scan_in[3]`` to
+  ``scan_out[3]`` holds them and is 2,858 flops long, four more than in
+  release 1.0.
+* The top's GDS, netlist, SPEF, LEF, Liberty views and SDCs are those of the
+  ECO, and the slice's are those of release 1.0. The ECO adds loads only
+  at the east end, and the budgets of *Port budgets* hold.
+
 Outline and pins
 ----------------
 
@@ -482,7 +505,7 @@ Known weaknesses and open items
   command. Strays numbered 0 to 7 in that window enter the slice uncounted,
   and strays numbered 9 to 15 are ignored instead of counted. An L2 that sends
   no beat under an id before it has sampled that id's request never meets it.
-  Release 1.1 mends it.
+  Release 1.1 mends it (see *Release 1.1*).
 * Sign-off judges the drop as a share of 0.7 V, not of 0.63 V. In mV both
   levels stay inside their shares of 0.63 V, and the margin in all is 1.8 mV
   on ``VDD`` and 2.8 mV on ``VSS``.

@@ -1231,9 +1231,24 @@ run. The runs are:
        open fill
      - all tiles and reads match the model, commands on a clean block finish
        within their bound, ``DROPPED_FILL_BEATS`` counts the stray beats
+   * - ``+test=stray_window`` (release 1.1)
+     - with the L2 holding all eight request credits, one slice's request
+       waits while strays numbered 0, 8 and 12 go out under its id, then the
+       credits return and strays stand on the pins in the request's clock
+       ``n`` and after its beat 8 (``m+1``), the first beat in ``n+1``, beats
+       above 8 inside the window and a beat of the same slice under another
+       line; once for each slice and twice with two slices waiting
+     - the L2 model judges each beat by *Open fills* at the pins, and
+       ``DROPPED_FILL_BEATS`` matches its count of dropped beats, the fill
+       is taken, every tile matches the model, and a table write and a flush
+       after each round are acknowledged
 
-All eleven runs pass on the committed RTL and bench, with the figures given
-under Throughput.
+All eleven runs of release 1.0 pass on the committed RTL and bench, with the
+figures given under Throughput. Release 1.1's bench is the same with
+``+test=stray_window`` and an L2 model that judges every beat it sends by the
+window at the pins, as patches in ``eco/``; all twelve runs pass on its
+patched RTL, and ``+test=stray_window`` fails on the RTL of release 1.0
+(*ECO 1: fills open with their request*, in runs/).
 
 The tag and ordering rules and the fill and evict protocol are model-checked
 (``make model``) in a channel model and a pipeline model, whose sizes,

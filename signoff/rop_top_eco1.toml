@@ -29,3 +29,11 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Nets whose pins the patch changes: the outputs of its 137 cells and of the
+# repair's 17 buffers, the 47 released nets read through leaf buffers, the
+# 16 endpoints' nets and the 155 nets on the 82 gates it removes, up to about
+# 370 in all, and a few that the router moves aside.
+[[goal]]
+figure = "nets_rerouted"
+max = 400
