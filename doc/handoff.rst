@@ -10,8 +10,13 @@ flat timing of the final netlists. Views are never committed.
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN=top-signoff-6
+   make handoff HANDOFF_RUN=top-eco1-signoff-1
    make check-liberty
+
+Release 1.1 hands off the top of its ECO (``build/rop_top_eco1/final``) with
+the slice of release 1.0. ``HANDOFF_BUILD_rop_top=build/rop_top`` hands off
+the top of release 1.0 instead. ``make eco1-handoff`` runs both commands with
+the ECO's files named in full, as ``make signoff`` does.
 
 The hand-off runs no flow stage. It reads the final database, DEF, GDS,
 netlist and SPEF of each level, the slice views of ``make views-rop_slice``

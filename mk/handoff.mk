@@ -6,13 +6,15 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_WORK := $(BUILD)/handoff.work
 
-# Build folder of each level's final layout; an ECO hands off its own.
+# Build folder of each level's final layout. Release 1.1 hands off the top of
+# its ECO with the released slice; HANDOFF_BUILD_rop_top=build/rop_top hands
+# off the top of release 1.0.
 HANDOFF_BUILD_rop_slice ?= $(BUILD)/rop_slice
-HANDOFF_BUILD_rop_top ?= $(BUILD)/rop_top
+HANDOFF_BUILD_rop_top ?= $(BUILD)/rop_top_eco1
 
 # Inputs. The hand-off runs no flow stage, so a missing input stops it
 # rather than starting the layout again.
-HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_BUILD_$(level))/final/$(level),.odb .def .gds .v .spef) \
+HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_BUILD_$(level))/final/$(level),.odb .def .gds .v .spef) \
 		$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc)) \
 	$(SLICE_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/rop_slice_$(corner).lib) \
 	signoff/rop_top.sources.toml

@@ -63,3 +63,11 @@ slice-trim-guard,c6460c9,rop_slice,final,0.0012,0.0,0.0150,0,0,,a pass that wide
 top-route-21,c6460c9,rop_top,final,0.0591,0.0,0.0161,0,0,,tree trim pass taken back; routed trim 41 drivers then its second pass taken back: skew 21.9 ps
 slice-signoff-8,clean clone of c6460c9 (RTL of 1e6a237),rop_slice,sign-off,0.0357,0.0,0.0138,0,0,20407,SIGNOFF PASS with --record; --release PASS in a run of its own; release 1.0
 top-signoff-6,clean clone of c6460c9 (RTL of 1e6a237),rop_top,sign-off,0.0502,0.0,0.0150,0,0,225469,SIGNOFF PASS with --record; --release PASS in a run of its own; every project check and the Liberty check pass; release 1.0
+top-eco1-cones-to-ports,2654dbd with the patch stage uncommitted,rop_top_eco1,patch,-1.7153,,0.0176,0,,,cones down to registers and ports only: the copy of the east reset bypass read rst_n at the west edge; repair could not close it
+top-eco1-free-repair,2654dbd with the patch stage uncommitted,rop_top_eco1,patch,0.0159,0.0,0.0176,0,,,cones stopped at nets alike on random patterns; repair free to touch released cells: 513 hold buffers padded released ends and 5 released cells moved
+top-eco1-held-repair,2654dbd with the patch stage uncommitted,rop_top_eco1,patch,0.0174,0.0,0.0161,0,,,released cells dont_touch in the repair: no released cell resized; 2 moved by the placement of the edit
+top-eco1-locked-edit,2654dbd with the patch stage uncommitted,rop_top_eco1,patch,-1.1591,,0.0161,0,,,released cells locked in the edit's placement and held in the repair: the repair could not buffer long new wires on released drivers and gave up
+top-eco1-leaf-buffers,f37c822,rop_top_eco1,final,0.0177,0.0,0.0161,0,0,,a leaf buffer beside each released driver that the patch reads: repair closed; a cone read l2f_req_valid at its output port
+top-eco1-chain-head,d92d85f,rop_top_eco1,final,0.0202,0.0,0.0161,0,0,,layout nets read at the head of their buffer chains; sign-off failed frozen placement (2 cells moved by the repair's legaliser) and equiv (fill_open of 5 slices)
+top-eco1-no-reuse,d52ab31 with the patch script changed,rop_top_eco1,patch,-0.6413,,0.0161,0,,,no layout net reused: 153 gates and 93 leaf buffers; the copied decode drove u_spine_3.drop_out 170 um away and the repair's second round was taken back
+top-eco1-proved-reuse,4aea557,rop_top_eco1,final,0.0274,0.0,0.0161,0,0,,layout nets reused only where the solver proves them equal (23 of 28): 86 gates; frozen equiv rtl gatesim pass in a partial sign-off run

@@ -99,7 +99,7 @@ folder before the first build if the checkout should stay small.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: the CI targets below from an empty `build/` |
-| `make ci` | bench with mutants at both levels, slice through global placement, floorplan and placement checks, equivalence of the placed slice, early sign-off of both levels |
+| `make ci` | bench with mutants at both levels, the ECO's bench on the patched copy, slice through global placement, floorplan and placement checks, equivalence of the placed slice, early sign-off of both levels |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 | `make place-rop_slice`, `make place-rop_top` | synthesis, floorplan, power grid, scan and global placement |
 | `make finish-rop_slice`, `make finish-rop_top` | clock tree, routing, ECO, fill and GDS |
@@ -109,7 +109,11 @@ folder before the first build if the checkout should stay small.
 | `make doc-images` | the layout pictures in `doc/images/` |
 | `make checks` | the project checks of *Project checks* |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run`, the project checks, the hand-off views and their Liberty check; `SIGNOFF_FLAGS=--record` records both levels, and a `--release` run goes after it on its own |
+| `make eco1-src`, `make eco1-synth` | the RTL and bench with the ECO's patches in `eco/`, copied into `build/rop_top_eco1/src`, and its synthesis |
+| `make eco1-finish` | the ECO on the released top's final database: the points that differ, the cone patch, its place, route and repair, fill and GDS |
+| `make bench-rop_top_eco1` | `signoff run --only lock,design,bench` of the ECO's configuration on the patched copy |
+| `make eco1-checks`, `make eco1-handoff` | the project checks, and the hand-off views with their Liberty check, on the layout of release 1.1 (the ECO's top with the released slice) |
+| `make signoff` | the released slice and top and then the ECO from a clean checkout to GDS, `signoff run` on all three side by side, and the project checks, hand-off views and Liberty check of release 1.1; `SIGNOFF_FLAGS=--record` records all three, and a `--release` run of each goes after it on its own |
 
 Only `SIGNOFF PASS` from `signoff run` is signed off. What is not met stands in
 `signoff/pending` with its figure.
