@@ -31,8 +31,11 @@ print('keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement
 print('reason = "release 1.1 is an all-layer ECO on the final layout of release 1.0: the patch\'s '
       'gates are placed in free sites and no released cell moves"')
 print("except = [")
+# The database escapes a register's brackets, and a report may print them
+# either way, so a new register's entry matches both.
 for name in sorted(registers):
-    print(f'  "{name}",  # new register of the patch, clocked from its reference register\'s leaf net')
+    pattern = re.sub(r"\\?[\[\]]", "*", name)
+    print(f'  "{pattern}",  # new register of the patch, clocked from its reference register\'s leaf net')
 for name in sorted(swept, key=lambda name: (len(name), name)):
     print(f'  "{name}",  # gate left with no load by the patch and removed')
 print("]")

@@ -5,9 +5,9 @@ start = "build/rop_top/final/rop_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 is an all-layer ECO on the final layout of release 1.0: the patch's gates are placed in free sites and no released cell moves"
 except = [
-  "u_fill_arbiter.seen_slice[0]$_DFF_P_",  # new register of the patch, clocked from its reference register's leaf net
-  "u_fill_arbiter.seen_slice[1]$_DFF_P_",  # new register of the patch, clocked from its reference register's leaf net
-  "u_fill_arbiter.seen_slice[2]$_DFF_P_",  # new register of the patch, clocked from its reference register's leaf net
+  "u_fill_arbiter.seen_slice*0*$_DFF_P_",  # new register of the patch, clocked from its reference register's leaf net
+  "u_fill_arbiter.seen_slice*1*$_DFF_P_",  # new register of the patch, clocked from its reference register's leaf net
+  "u_fill_arbiter.seen_slice*2*$_DFF_P_",  # new register of the patch, clocked from its reference register's leaf net
   "u_fill_arbiter.seen_valid$_SDFF_PN0_",  # new register of the patch, clocked from its reference register's leaf net
   "_25129_",  # gate left with no load by the patch and removed
   "_25130_",  # gate left with no load by the patch and removed

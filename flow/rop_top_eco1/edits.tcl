@@ -16,7 +16,10 @@ proc eco_master {name} {
 }
 
 proc eco_inst {name} {
-  set inst [$::eco_block findInst $name]
+  set inst [$::eco_block findInst [eco_escaped $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::eco_block findInst $name]
+  }
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
@@ -32,13 +35,22 @@ proc eco_iterm {inst pin} {
 }
 
 # A pin's net, made if the pin has none
+set eco_pin_nets 0
+
 proc eco_pin_net {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::eco_block "eco1_net_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+    set net [odb::dbNet_create $::eco_block "eco1_pin_net_[incr ::eco_pin_nets]"]
     $iterm connect $net
   }
   return $net
+}
+
+# The database keeps the brackets of a register's name escaped, as the
+# released registers have them, so that the DEF, the netlist and the SPEF all
+# name the new ones alike.
+proc eco_escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
 }
 
 proc eco_net {reference} {
@@ -59,6 +71,9 @@ proc eco_net {reference} {
     }
     layout {
       set net [$::eco_block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::eco_block findNet [eco_escaped $name]]
+      }
       if {$net eq "NULL"} {
         error "eco: no net $name in the layout"
       }
@@ -135,7 +150,7 @@ proc eco_register {name synth_master reference} {
   if {![regexp {^SDFHx\d+_ASAP7_75t_(\w+)$} $master_name -> vt]} {
     error "eco: reference $reference is a $master_name, not a scan flop"
   }
-  set inst [odb::dbInst_create $::eco_block [eco_master SDFHx1_ASAP7_75t_$vt] $name]
+  set inst [odb::dbInst_create $::eco_block [eco_master SDFHx1_ASAP7_75t_$vt] [eco_escaped $name]]
   foreach pin {CLK SE} {
     [eco_iterm $inst $pin] connect [[eco_iterm $reference_inst $pin] getNet]
   }
