@@ -122,3 +122,17 @@ eco1-checks:
 
 eco1-handoff:
 	$(MAKE) handoff $(ECO1_RELEASE_VARS) && $(MAKE) check-liberty $(ECO1_RELEASE_VARS)
+
+# PICTURE
+
+# The final layout of the ECO's top, without the supply mesh, for the README.
+$(ECO1_DIR)/final/rop_top.png: $(ECO1_DIR)/final/rop_top.def flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) EXTRA_LEFS="$(abspath $(SLICE_LEF))" \
+		IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) \
+		$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/common/image.tcl \
+		> $(ECO1_DIR)/logs/image-final.log 2>&1 || { tail -20 $(ECO1_DIR)/logs/image-final.log; exit 1; }
+	@test -s $@ || { tail -5 $(ECO1_DIR)/logs/image-final.log; exit 1; }
+
+.PHONY: eco1-images
+eco1-images: $(ECO1_DIR)/final/rop_top.png
+	convert $< -resize 1000x doc/images/rop_top_eco1.png
