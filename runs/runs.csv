@@ -71,3 +71,7 @@ top-eco1-leaf-buffers,f37c822,rop_top_eco1,final,0.0177,0.0,0.0161,0,0,,a leaf b
 top-eco1-chain-head,d92d85f,rop_top_eco1,final,0.0202,0.0,0.0161,0,0,,layout nets read at the head of their buffer chains; sign-off failed frozen placement (2 cells moved by the repair's legaliser) and equiv (fill_open of 5 slices)
 top-eco1-no-reuse,d52ab31 with the patch script changed,rop_top_eco1,patch,-0.6413,,0.0161,0,,,no layout net reused: 153 gates and 93 leaf buffers; the copied decode drove u_spine_3.drop_out 170 um away and the repair's second round was taken back
 top-eco1-proved-reuse,4aea557,rop_top_eco1,final,0.0274,0.0,0.0161,0,0,,layout nets reused only where the solver proves them equal (23 of 28): 86 gates; frozen equiv rtl gatesim pass in a partial sign-off run
+slice-signoff-9,clean clone of b1ccaf9 (RTL of 1e6a237),rop_slice,sign-off,0.0357,0.0,0.0138,0,0,20407,make signoff with --record: SIGNOFF PASS with the figures of slice-signoff-8; --release PASS in a run of its own; release 1.1
+top-signoff-7,clean clone of b1ccaf9 (RTL of 1e6a237),rop_top,sign-off,0.0502,0.0,0.0150,0,0,225469,make signoff with --record: SIGNOFF PASS with the figures of top-signoff-6 (DEF byte for byte release 1.0's); --release PASS in a run of its own
+top-eco1-make-b1ccaf9,clean clone of b1ccaf9,rop_top_eco1,sign-off,,,,,,,the make's sign-off of the ECO killed by the out-of-memory killer with four sign-off runs on the machine; a later run of this layout failed parasitics on nine nets of the new registers (raw brackets in their names)
+top-eco1-signoff-1,clean clone at 64b156b (ECO rebuilt by make eco1-finish on the make's 1.0 top),rop_top_eco1,sign-off,0.0377,0.0,0.0150,0,0,225469,SIGNOFF PASS with --record: frozen and 7 goals pass (154 added 82 removed 0 resized 0 moved 354 nets); make eco1-checks and eco1-handoff pass; release 1.1; the first --release run was killed by the out-of-memory killer
