@@ -125,13 +125,9 @@ eco1-handoff:
 
 # PICTURE
 
-# The final layout of the ECO's top, without the supply mesh, for the README.
+# The final layout of the ECO's top, for the README.
 $(ECO1_DIR)/final/rop_top.png: $(ECO1_DIR)/final/rop_top.def flow/common/image.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) EXTRA_LEFS="$(abspath $(SLICE_LEF))" \
-		IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) \
-		$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/common/image.tcl \
-		> $(ECO1_DIR)/logs/image-final.log 2>&1 || { tail -20 $(ECO1_DIR)/logs/image-final.log; exit 1; }
-	@test -s $@ || { tail -5 $(ECO1_DIR)/logs/image-final.log; exit 1; }
+	$(call draw_final,$<,$@,$(abspath $(SLICE_LEF)),$(ECO1_DIR)/logs/image-final.log)
 
 .PHONY: eco1-images
 eco1-images: $(ECO1_DIR)/final/rop_top.png

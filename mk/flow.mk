@@ -37,6 +37,14 @@ define run_stage
 		echo "$(2) of $(1): $$(( $$(date +%s) - start )) s"
 endef
 
+# The final layout's picture, without the supply mesh: $(1) the DEF, $(2) the
+# picture, $(3) the LEFs of hardened blocks, $(4) the log.
+draw_final = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) EXTRA_LEFS="$(3)" \
+	IMAGE_DEF=$(abspath $(1)) IMAGE_PNG=$(abspath $(2)) \
+	$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/common/image.tcl \
+	> $(4) 2>&1 || { tail -20 $(4); exit 1; }; \
+	test -s $(2) || { tail -5 $(4); exit 1; }
+
 # The netlist, the cell list and the slice views count by content too, so an
 # unchanged synthesis or views run does not start the layout again.
 define layout_rules
@@ -94,11 +102,7 @@ images-$(1): $(BUILD)/$(1)/place.odb
 
 # The final layout's picture, without the supply mesh.
 $(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def flow/common/image.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) EXTRA_LEFS="$(3)" \
-		IMAGE_DEF=$(abspath $(BUILD)/$(1))/final/$(1).def IMAGE_PNG=$(abspath $(BUILD)/$(1))/final/$(1).png \
-		$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/common/image.tcl \
-		> $(BUILD)/$(1)/logs/image-final.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/image-final.log; exit 1; }
-	@test -s $$@ || { tail -5 $(BUILD)/$(1)/logs/image-final.log; exit 1; }
+	$$(call draw_final,$$<,$$@,$(3),$(BUILD)/$(1)/logs/image-final.log)
 
 .PHONY: final-images-$(1)
 final-images-$(1): $(BUILD)/$(1)/final/$(1).png
