@@ -76,13 +76,17 @@ early-rop_top: $(BUILD)/rop_top/synth/rop_top.v
 # the recorded one. HANDOFF_RUN names the run in the views' manifest.
 SIGNOFF_FLAGS ?=
 
-# The three sign-off runs go side by side, since each spends most of its time
-# in a few long checks of its own. They start five minutes apart, the top
-# first, so that they end far apart and each writes its record of
-# runs/signoff.csv alone (the slice's run takes about 15 minutes, each top's
-# about 70).
-SIGNOFF_CORES_EACH ?= 5
-SIGNOFF_ORDER := rop_top rop_slice $(ECO1)
+# The sign-off runs go in two waves. A top's run holds up to 17 GB in the
+# sign-off process alone, besides its tools, and the three runs side by side
+# were stopped by the out-of-memory killer on a machine of 48 GB, twice. So the
+# slice and the released top go side by side first, the top five minutes
+# ahead, so that each writes its record of runs/signoff.csv alone, and the
+# ECO's run follows alone with every core (at five cores each, side by side,
+# the slice's run took about 45 minutes and a top's about 70).
+SIGNOFF_CORES_ALL ?= 15
+SIGNOFF_WAVE_1 := rop_top rop_slice
+SIGNOFF_WAVE_2 := $(ECO1)
+SIGNOFF_ORDER := $(SIGNOFF_WAVE_1) $(SIGNOFF_WAVE_2)
 
 .PHONY: signoff
 signoff:
@@ -90,13 +94,16 @@ signoff:
 	$(MAKE) finish-rop_top views-rop_top
 	$(MAKE) eco1-finish
 	@mkdir -p $(BUILD)/signoff
-	status=0; pids=""; \
-	for config in $(SIGNOFF_ORDER); do \
-		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_FLAGS) \
-			> $(BUILD)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
-		sleep 300; \
+	status=0; \
+	for wave in "$(SIGNOFF_WAVE_1)" "$(SIGNOFF_WAVE_2)"; do \
+		set -- $$wave; cores=$$(( $(SIGNOFF_CORES_ALL) / $$# )); pids=""; \
+		for config in $$wave; do \
+			[ -z "$$pids" ] || sleep 300; \
+			$(SIGNOFF) run signoff/$$config.toml -j $$cores $(SIGNOFF_FLAGS) \
+				> $(BUILD)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_ORDER); do tail -1 $(BUILD)/signoff/$$config.log; done; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) eco1-handoff || status=1; \
