@@ -9,30 +9,32 @@ fill and hang the block (*Marettimo-ROP interface*, Open fills;
 views. The top is the final layout of release 1.0 with the patch placed and
 routed on it, every released cell in place.
 
-Release 1.1 is the layout of commit 64b156b. It was signed off in one fresh
-clone with an empty build folder, at four layout threads:
+Release 1.1 was signed off and released in one fresh clone of commit
+3a593fc with an empty build folder, at four layout threads:
 
-* ``make signoff SIGNOFF_FLAGS=--record`` at commit b1ccaf9 built the 1.0
-  slice and top and the ECO to GDS. The slice (slice-signoff-9) and the 1.0
-  top (top-signoff-7) gave ``SIGNOFF PASS``, with the figures of release 1.0
-  to the last digit, and the 1.0 top's DEF is that of release 1.0 byte for
-  byte. Its sign-off of the ECO was killed by the out-of-memory killer, since
-  the slice's ``--release`` run had been started beside the three recorded
-  ones, and the make exited 1.
-* A sign-off of that ECO layout failed its parasitics check on nine nets of
-  the four new registers, which the database named with raw brackets.
-  Commit 64b156b escapes them and changes nothing else. ``make eco1-finish``
-  rebuilt the ECO at 64b156b in the same clone, on the make's 1.0 top, and
-  ``signoff run --record`` of the ECO gave ``SIGNOFF PASS``
-  (top-eco1-signoff-1).
-* ``make eco1-checks`` and ``make eco1-handoff`` then passed every project
-  check, the hand-off and the Liberty check on the layout that release 1.1
-  hands off, the ECO's top with the 1.0 slice.
-* ``signoff run --release`` passed for the slice and for the 1.0 top, each in
-  a run of its own. The ECO's first ``--release`` run was stopped by the
-  out-of-memory killer, since it had been started beside the ECO's
-  ``--record`` run, and a second one, alone, had not finished at this commit.
-  The ECO level is recorded but not yet released.
+* ``make signoff SIGNOFF_FLAGS=--record`` built the 1.0 slice and top and
+  the ECO to GDS and gave ``SIGNOFF PASS`` at all three levels: the slice
+  (slice-signoff-10), the 1.0 top (top-signoff-8) and the ECO
+  (top-eco1-signoff-2). Their figures equal those in ``runs/signoff.csv`` to
+  the last digit; the slice and the 1.0 top are those of release 1.0, and
+  the 1.0 top's DEF is that of release 1.0 byte for byte. It then passed
+  every project check, the hand-off and the Liberty check on the layout that
+  release 1.1 hands off, the ECO's top with the 1.0 slice.
+* ``signoff run --release`` then passed for the slice (29 checks, beside the
+  make's run of the 1.0 top) and for the ECO (31 checks, alone), each in a run
+  of its own on the make's layouts. The 1.0 top's ``--release`` run on that
+  clone was still running at this commit; the 1.0 top's layout is byte for
+  byte that of top-signoff-7, whose ``--release`` run passed.
+
+The layout is that first built and signed off at commit 64b156b
+(top-eco1-signoff-1); its final DEFs are unchanged byte for byte. Two
+earlier runs of the make did not pass at the ECO level: at commit b1ccaf9
+its ECO sign-off was killed by the out-of-memory killer, and that layout,
+signed off later, failed parasitics on nine nets of the new registers, named
+with raw brackets (mended in 64b156b); at commit b59cd3f the three sign-offs
+side by side were killed again, so the make now runs the slice beside the
+1.0 top and then the ECO alone. The run table, ``runs/runs.csv``, lists
+them.
 
 The RTL of release 1.1 is that of commit 1e6a237 with
 ``eco/rop_top_eco1.rtl.patch``, and its bench is that of release 1.0 with
@@ -74,8 +76,8 @@ Figures
    :header-rows: 1
 
    * - figure
-     - slice (slice-signoff-9)
-     - top (top-eco1-signoff-1)
+     - slice (slice-signoff-10)
+     - top (top-eco1-signoff-2)
    * - setup slack at SS, ``func`` and ``shift``
      - +35.7 ps, +8.92 ns
      - +37.7 ps, +162.5 ps
@@ -116,7 +118,7 @@ Figures
      - 2.58, 1.28, 1.41 ps
 
 The bench holds 32.0 samples a clock on resident tiles and 5.27 on tiles
-touched once (top-eco1-signoff-1), and ``+test=stray_window`` passes on the
+touched once (top-eco1-signoff-2), and ``+test=stray_window`` passes on the
 patched RTL and on both netlists.
 
 Not run, and open
@@ -130,6 +132,8 @@ Not run, and open
   *Floorplan*, Top pins, asks for.
 - Two slice mutants and one of the top's survive (*Coverage in the bench
   runs, and the mutant survivors*).
-- ``+test=stray_window`` runs at one seed with an ideal L2, and the
+- ``+test=stray_window`` runs at one seed in sign-off, with an ideal L2;
+  seeds 1 to 400 pass outside sign-off, but the seed only moves its rounds by
+  a few clocks (*ECO 1: fills open with their request*, Not checked). The
   interface's rule that an L2 sends no second beat 0 to 8 under an open id
   cannot be tested against a conforming L2 (R26).

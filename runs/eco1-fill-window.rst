@@ -163,8 +163,11 @@ Earlier runs of the same stage, in the order tried:
 Sign-off
 --------
 
-In the clone of the release (*Marettimo-ROP release 1.1*), top-eco1-signoff-1
-is ``signoff run --record`` of the ECO at commit 64b156b. Its frozen table
+top-eco1-signoff-1 is ``signoff run --record`` of the ECO at commit 64b156b,
+in the clone of an earlier run of ``make signoff`` (*Marettimo-ROP release
+1.1*). The release's own run of the make, on a clean clone of commit 3a593fc,
+gave the same layout byte for byte and the same figures in
+top-eco1-signoff-2. Its frozen table
 (``signoff/rop_top_eco1.frozen.toml``, written by ``scripts/eco_frozen.py``
 from the patch stage's summary, with ``make check-eco1-frozen`` holding it to
 the summary) excepts the four new registers from the clock tree and the 82
@@ -181,6 +184,17 @@ removed gates from the placement, each with its reason::
    PASS  routing      6 of 6 items passed, 3806 s
    PASS  goals        7 of 7 items passed, 0 s
    SIGNOFF PASS rop_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The release run (``--release``, alone at twelve threads, on the layout of
+top-eco1-signoff-2 in the clean clone of 3a593fc) compared its figures with
+that record::
+
+   PASS  frozen       7 of 7 items passed, 348 s
+   PASS  drc          3 of 3 items passed, 2266 s
+   PASS  routing      6 of 6 items passed, 4257 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS rop_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +254,14 @@ Each check that the ECO adds was seen to fail once:
 Not checked
 -----------
 
-* ``+test=stray_window`` ran at seed 81 only, with an ideal L2 and no other
-  traffic in the window. In the two-slice rounds only the later request's
+* In sign-off ``+test=stray_window`` runs at seed 81 only, with an ideal L2
+  and no other traffic in the window. Outside sign-off, the simulator ran it
+  at commit b59cd3f on the patched RTL and bench at seeds 1 to 400: all pass.
+  On the 1.0 RTL with the patched bench it ran seeds 1 to 100: all fail, each
+  with the 10 errors above, a few clocks apart and with other write data.
+  The seed moves the rounds by a few clocks only, while the order of the
+  strays and their beat numbers are fixed, so the sweep adds little beyond
+  seed 81. In the two-slice rounds only the later request's
   clock ``n`` is asserted, and a second beat 0 to 8 under an open id inside
   the window, which the interface now forbids, is not sent.
 * The bench reads ``DROPPED_FILL_BEATS`` before the credits return and at the

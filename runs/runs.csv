@@ -75,3 +75,9 @@ slice-signoff-9,clean clone of b1ccaf9 (RTL of 1e6a237),rop_slice,sign-off,0.035
 top-signoff-7,clean clone of b1ccaf9 (RTL of 1e6a237),rop_top,sign-off,0.0502,0.0,0.0150,0,0,225469,make signoff with --record: SIGNOFF PASS with the figures of top-signoff-6 (DEF byte for byte release 1.0's); --release PASS in a run of its own
 top-eco1-make-b1ccaf9,clean clone of b1ccaf9,rop_top_eco1,sign-off,,,,,,,the make's sign-off of the ECO killed by the out-of-memory killer with four sign-off runs on the machine; a later run of this layout failed parasitics on nine nets of the new registers (raw brackets in their names)
 top-eco1-signoff-1,clean clone at 64b156b (ECO rebuilt by make eco1-finish on the make's 1.0 top),rop_top_eco1,sign-off,0.0377,0.0,0.0150,0,0,225469,SIGNOFF PASS with --record: frozen and 7 goals pass (154 added 82 removed 0 resized 0 moved 354 nets); make eco1-checks and eco1-handoff pass; release 1.1; the first --release run was killed by the out-of-memory killer
+slice-signoff-b59cd3f,clean clone of b59cd3f,rop_slice,sign-off,0.0357,0.0,0.0138,0,0,20407,make signoff with --record with three sign-offs side by side: SIGNOFF PASS with the recorded figures (runs/signoff.csv unchanged)
+top-signoff-b59cd3f,clean clone of b59cd3f,rop_top,sign-off,0.0502,0.0,0.0150,0,0,225469,make signoff with --record with three sign-offs side by side: SIGNOFF PASS with the recorded figures (runs/signoff.csv unchanged)
+top-eco1-make-b59cd3f,clean clone of b59cd3f,rop_top_eco1,sign-off,,,,,,,the make's ECO sign-off killed by the out-of-memory killer (its sign-off process held 16.8 GB) with three sign-offs side by side; make signoff then runs in two waves (3a593fc)
+slice-signoff-10,clean clone of 3a593fc (RTL of 1e6a237),rop_slice,sign-off,0.0357,0.0,0.0138,0,0,20407,make signoff with --record (slice beside the 1.0 top): SIGNOFF PASS with the recorded figures; --release PASS in a run of its own; release 1.1
+top-signoff-8,clean clone of 3a593fc (RTL of 1e6a237),rop_top,sign-off,0.0502,0.0,0.0150,0,0,225469,make signoff with --record: SIGNOFF PASS with the recorded figures (DEF byte for byte release 1.0's); --release run started after the ECO's
+top-eco1-signoff-2,clean clone of 3a593fc,rop_top_eco1,sign-off,0.0377,0.0,0.0150,0,0,225469,make signoff with --record (the ECO alone after the slice and the 1.0 top): SIGNOFF PASS with the figures of top-eco1-signoff-1 (DEF byte for byte that of 64b156b); frozen and 7 goals pass; make eco1-checks and eco1-handoff pass; --release PASS in a run of its own (31 checks); release 1.1

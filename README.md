@@ -20,9 +20,8 @@ have notes of their own in `doc/`. Runs that decided something are recorded in
 
 ## Status
 
-Release 1.1 is the layout of commit 64b156b. It is signed off at every level
-with `--record`, and its `--release` run at the ECO level is still to be
-run (below). It is release 1.0 with one
+Release 1.1 is signed off at every level, the 1.0 slice, the 1.0 top and the
+ECO, and released at the slice and the ECO level. It is release 1.0 with one
 functional ECO on its top: a fill now opens only with its request on
 `l2f_req_valid`, so a stray beat under the id of a waiting request is dropped
 and counted and can no longer close the fill and hang the block
@@ -34,52 +33,54 @@ layout and views. The RTL and bench changes are patches in `eco/`, so `rtl/`
 and `tb/` stay as released and `make` still builds the 1.0 layouts byte for
 byte.
 
-How it was signed off, in one fresh clone with an empty build folder and
-four layout threads:
+How it was signed off, in one fresh clone of commit 3a593fc with an empty
+build folder and four layout threads:
 
-* `make signoff SIGNOFF_FLAGS=--record` at commit b1ccaf9 built the 1.0 slice
-  and top and the ECO to GDS and gave `SIGNOFF PASS` for the slice
-  (slice-signoff-9) and the 1.0 top (top-signoff-7), whose figures equal
-  those of release 1.0 to the last digit. Its sign-off of the ECO was killed
-  by the out-of-memory killer, because the slice's `--release` run had been
-  started beside the three recorded ones, so the make exited 1.
-* A sign-off of that ECO layout then failed its parasitics check on nine nets
-  of the four new registers, whose names the database held with raw
-  brackets. Commit 64b156b gives them escaped brackets and changes nothing
-  else. In the same clone `make eco1-finish` rebuilt the ECO at 64b156b on the
-  1.0 top of the make (its DEF is byte for byte the working build's), and
-  `signoff run --record` of the ECO gave `SIGNOFF PASS`
-  (top-eco1-signoff-1).
-* `make eco1-checks` and `make eco1-handoff` then passed every project check,
-  the hand-off and the Liberty check on that layout, the ECO's top with the
-  1.0 slice.
-* `signoff run --release` passed for the slice and the 1.0 top, each in a run
-  of its own. The ECO's first `--release` run was stopped by the
-  out-of-memory killer, since it had been started beside the ECO's
-  `--record` run; a second one, alone, had not finished at this commit.
-  Release 1.1 is therefore recorded but not yet released at the ECO level.
+* `make signoff SIGNOFF_FLAGS=--record` built the 1.0 slice and top and the
+  ECO to GDS and gave `SIGNOFF PASS` at all three levels: the slice
+  (slice-signoff-10), the 1.0 top (top-signoff-8) and the ECO
+  (top-eco1-signoff-2). Their figures equal those recorded in
+  `runs/signoff.csv` to the last digit, and the three final DEFs are byte for
+  byte those of the layout first signed off at commit 64b156b. The make then
+  passed every project check (`make eco1-checks`), the hand-off and the
+  Liberty check (`make eco1-handoff`) on the layout that release 1.1 hands
+  off, the ECO's top with the 1.0 slice, and exited 0.
+* `signoff run --release` then passed for the slice (29 checks, beside the
+  make's run of the 1.0 top) and for the ECO (31 checks, alone), each in a run of
+  its own on the make's layouts. The 1.0 top's `--release` run on that clone
+  was still running at this commit; the 1.0 top's layout is byte for byte
+  that of top-signoff-7, whose `--release` run passed.
+
+Two earlier attempts at that make did not pass at the ECO level. At commit
+b1ccaf9 its ECO sign-off was killed by the out-of-memory killer with four
+sign-off runs on the machine, and a later run of that layout failed
+parasitics on nine nets of the new registers, whose names the database held
+with raw brackets (mended in 64b156b; top-eco1-signoff-1 then passed). At
+commit b59cd3f the three sign-offs side by side were killed again, the ECO's
+holding 16.8 GB, so `make signoff` now runs the slice beside the 1.0 top and
+then the ECO alone (3a593fc). The slice and the 1.0 top passed in both.
 
 *Marettimo-ROP release 1.1* lists the deliverables and figures, and *ECO 1:
 fills open with their request* (in `runs/`) records the ECO.
 
-| target | limit | measured | run (slice and checks as below; ECO at commit 64b156b) | state |
+| target | limit | measured | run (all from one `make signoff` on a clean clone of 3a593fc) | state |
 |---|---|---|---|---|
-| fill window (*Open fills*) | beats under a waiting request's id, in its request's clock and after its beat 8, dropped and counted; no hang | `+test=stray_window` passes on the patched RTL and on the synthesized and final netlists, and fails on the RTL of release 1.0 | top-eco1-signoff-1 (bench, gatesim) | met |
-| sustained fill rate | 31.95 samples per clock or more | 32.0 | bench `+test=workload`, top-eco1-signoff-1 | met |
-| new tiles, touched once | about 7.1 samples per clock (bound, no limit) | 5.27 | bench `+test=newtiles`, top-eco1-signoff-1 | recorded |
-| ECO against the released top | ports, pins, pin order, outline, clock tree and placement frozen; goals on the cells and nets it changes | frozen passes; 154 cells added (goal 171 at most), 82 removed (82), none resized or moved (0), 354 nets rerouted (400) | top-eco1-signoff-1 | met |
-| slice setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 1.111 ns, slack 0 or more | +0.0357 ns (func), +8.92 ns (shift) | slice-signoff-9 | met |
-| slice hold at FF, 8 ps | slack 0 or more | +0.0138 ns | slice-signoff-9 | met |
-| slice clock | port skew 55.6 ps, slew 60 ps at TT | port skew 47.3 ps; slew 42.2 ps | slice-signoff-9 | met |
-| slice limits, routing, DRC, LVS | clean | 0 pins over a limit, 0 router markers, DRC and LVS pass | slice-signoff-9 | met |
-| slice static drop | 1.0% per rail | VDD 0.776%, VSS 0.672% | slice-signoff-9 | met |
-| slice power on the workload | recorded | 41.00 mW, 33.20 mW of it in SRAMs | slice-signoff-9 | recorded |
-| top setup and hold | as the slice | setup +0.0377 ns (func), +0.163 ns (shift) at SS; hold +0.0150 ns at FF; 0 pins over a limit, DRC and LVS pass | top-eco1-signoff-1 | met |
-| top clock | port skew 55.6 ps, slew 60 ps at TT | port skew 26.1 ps; slew 40.8 ps | top-eco1-signoff-1 | met |
-| top power on the workload | recorded | 339.5 mW, each slice at its own 41.00 mW | top-eco1-signoff-1 | recorded |
-| top static drop | 2.0% per rail from 16 um bump pads on a 50 um grid | VDD 1.678%, VSS 1.633% (with the slice's, 2.45% and 2.31% of 3%) | top-eco1-signoff-1 | met |
-| gate-level simulation | every bench run from three random starts and all ones | all pass, synthesized and final netlists: slice and ECO top | slice-signoff-9, top-eco1-signoff-1 | met |
-| outlines | slice at most 20,410 um2, top at most 225,500 um2 | 20,407 um2 (174.96 x 116.64), 225,469 um2 (792.29 x 284.58), both as in release 1.0 | slice-signoff-9, top-eco1-signoff-1 | met |
+| fill window (*Open fills*) | beats under a waiting request's id, in its request's clock and after its beat 8, dropped and counted; no hang | `+test=stray_window` passes on the patched RTL and on the synthesized and final netlists, and fails on the RTL of release 1.0 | top-eco1-signoff-2 (bench, gatesim) | met |
+| sustained fill rate | 31.95 samples per clock or more | 32.0 | bench `+test=workload`, top-eco1-signoff-2 | met |
+| new tiles, touched once | about 7.1 samples per clock (bound, no limit) | 5.27 | bench `+test=newtiles`, top-eco1-signoff-2 | recorded |
+| ECO against the released top | ports, pins, pin order, outline, clock tree and placement frozen; goals on the cells and nets it changes | frozen passes; 154 cells added (goal 171 at most), 82 removed (82), none resized or moved (0), 354 nets rerouted (400) | top-eco1-signoff-2 | met |
+| slice setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 1.111 ns, slack 0 or more | +0.0357 ns (func), +8.92 ns (shift) | slice-signoff-10 | met |
+| slice hold at FF, 8 ps | slack 0 or more | +0.0138 ns | slice-signoff-10 | met |
+| slice clock | port skew 55.6 ps, slew 60 ps at TT | port skew 47.3 ps; slew 42.2 ps | slice-signoff-10 | met |
+| slice limits, routing, DRC, LVS | clean | 0 pins over a limit, 0 router markers, DRC and LVS pass | slice-signoff-10 | met |
+| slice static drop | 1.0% per rail | VDD 0.776%, VSS 0.672% | slice-signoff-10 | met |
+| slice power on the workload | recorded | 41.00 mW, 33.20 mW of it in SRAMs | slice-signoff-10 | recorded |
+| top setup and hold | as the slice | setup +0.0377 ns (func), +0.163 ns (shift) at SS; hold +0.0150 ns at FF; 0 pins over a limit, DRC and LVS pass | top-eco1-signoff-2 | met |
+| top clock | port skew 55.6 ps, slew 60 ps at TT | port skew 26.1 ps; slew 40.8 ps | top-eco1-signoff-2 | met |
+| top power on the workload | recorded | 339.5 mW, each slice at its own 41.00 mW | top-eco1-signoff-2 | recorded |
+| top static drop | 2.0% per rail from 16 um bump pads on a 50 um grid | VDD 1.678%, VSS 1.633% (with the slice's, 2.45% and 2.31% of 3%) | top-eco1-signoff-2 | met |
+| gate-level simulation | every bench run from three random starts and all ones | all pass, synthesized and final netlists: slice and ECO top | slice-signoff-10, top-eco1-signoff-2 | met |
+| outlines | slice at most 20,410 um2, top at most 225,500 um2 | 20,407 um2 (174.96 x 116.64), 225,469 um2 (792.29 x 284.58), both as in release 1.0 | slice-signoff-10, top-eco1-signoff-2 | met |
 | flat timing across the hierarchy | slack 0 or more between registers, func and shift, SS and FF | func: setup +26.6 ps (+27.4 ps on the ECO's path into `u_slice_3`), hold +15.0 ps; shift: setup +143.1 ps, hold +15.0 ps | check-flat-timing | met |
 | cell list | no cell outside the approved list, clock tree and hold buffers included | 0 at both levels, synthesized, placed and final netlists (*Cell list*) | check-cells | met |
 | SLVT share | 35% per level at most | slice 10.4%, top 8.5% | check-slvt | met |
@@ -90,14 +91,13 @@ fills open with their request* (in `runs/`) records the ECO.
 | idle power | 15% of the sustained workload's at most | 6.36% (6.81 mW idle against 107.09 mW, standard cells; 87% of it in the top's own cells) | check-idle-power | met |
 | slice utilization | 54% at the floorplan | 54.8% | check-utilization | met |
 | Liberty views against flat timing | 5 ps per port arc at each corner | slice within 1.18, 0.62 and 0.53 ps; ECO top within 2.58, 1.28 and 1.41 ps (SS, TT, FF) | check-liberty | met |
-| cells | slice estimate 26,000, top 14,000; about 222,000 in all | slice 28,013 synthesized and 36,935 placed; top 22,768 synthesized (patched RTL) and 58,802 placed; 246,804 in all levels | slice-signoff-9, top-eco1-signoff-1 | recorded |
-| coverage | 90% of lines and branches per level | slice 100% and 99.8%; top 99.4% and 99.4% | slice-signoff-9, top-eco1-signoff-1 | met |
-| mutants | 85% of all, 70% of control | slice 93.3% and 100%; top 100% and 95% | slice-signoff-9, top-eco1-signoff-1 | met, survivors listed |
+| cells | slice estimate 26,000, top 14,000; about 222,000 in all | slice 28,013 synthesized and 36,935 placed; top 22,768 synthesized (patched RTL) and 58,802 placed; 246,804 in all levels | slice-signoff-10, top-eco1-signoff-2 | recorded |
+| coverage | 90% of lines and branches per level | slice 100% and 99.8%; top 99.4% and 99.4% | slice-signoff-10, top-eco1-signoff-2 | met |
+| mutants | 85% of all, 70% of control | slice 93.3% and 100%; top 100% and 95% | slice-signoff-10, top-eco1-signoff-2 | met, survivors listed |
 
-The slice's figures come from slice-signoff-9 (commit b1ccaf9), the top's
-from top-eco1-signoff-1 (commit 64b156b), and the project checks (check-*)
-from `make eco1-checks` on the ECO layout of 64b156b with the slice of
-b1ccaf9, all in the same clone. Two slice mutants survive (3 and 27, argued
+The figures of the sign-off runs, the bench and the project checks (check-*)
+all come from the one run of `make signoff` on a clean clone of commit
+3a593fc. Two slice mutants survive (3 and 27, argued
 equivalent at the slice's pins in *Coverage in the bench runs, and the mutant
 survivors*), and one of the top's (97, fill beats numbered above 8, which no port shows), as in release 1.0.
 
@@ -196,7 +196,7 @@ folder before the first build if the checkout should stay small.
 | `make eco1-finish` | the ECO on the released top's final database: the points that differ, the cone patch, its place, route and repair, fill and GDS |
 | `make bench-rop_top_eco1` | `signoff run --only lock,design,bench` of the ECO's configuration on the patched copy |
 | `make eco1-checks`, `make eco1-handoff` | the project checks, and the hand-off views with their Liberty check, on the layout of release 1.1 (the ECO's top with the released slice) |
-| `make signoff` | the released slice and top and then the ECO from a clean checkout to GDS, `signoff run` on all three side by side, and the project checks, hand-off views and Liberty check of release 1.1; `SIGNOFF_FLAGS=--record` records all three, and a `--release` run of each goes after it on its own |
+| `make signoff` | the released slice and top and then the ECO from a clean checkout to GDS, `signoff run` on the slice and the released top side by side and then on the ECO alone (three at once overran the machine's 48 GB), and the project checks, hand-off views and Liberty check of release 1.1; `SIGNOFF_FLAGS=--record` records all three, and a `--release` run of each goes after it on its own |
 
 Only `SIGNOFF PASS` from `signoff run` is signed off. What is not met stands in
 `signoff/pending` with its figure.
