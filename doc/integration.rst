@@ -361,7 +361,9 @@ plan*, Resets.
      - 24 ``clk`` cycles
      - ``sx0_ready``, ``sx1_ready`` and both links fall by the third ``clk``
        edge that samples it low. After release the links rise at the tenth
-       edge and the quad ports open within 100 cycles (84 to 85 by the RTL).
+       edge and the quad ports open within 100 cycles (84 to 85 by the RTL),
+       or later while a table write or command that waited through the
+       reset runs (*Marettimo-ROP plan*, Resets).
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - an access in progress is dropped without ``rp_ack``
@@ -404,7 +406,8 @@ stays timed. A chip-level run that reads the block flat must keep it, and a
 clock group between ``clk`` and ``reg_clk`` in the GPU's constraints would
 drop it.
 
-Reads are answered without a drain. A write to the blend-state table or to
+Reads are answered without a drain, in the time that *Marettimo-ROP
+interface*, Register port, gives. A write to the blend-state table or to
 ``COMMAND`` closes both quad ports and drains the block before it is carried
 out, so quads stall for its length. On an idle block with no dirty line a flush
 or an invalidate is acknowledged within 200 ``clk`` cycles plus six
@@ -447,16 +450,15 @@ and the time it takes to return credits therefore lower this rate directly.
      - 31.95 or more
      - 32.0
      - top-signoff-6
-   * - samples a clock, tiles touched once, L2 answering at once
-       (``+test=newtiles``)
+   * - samples a clock, tiles touched once (``+test=newtiles``, traffic in
+       *Marettimo-ROP plan*, Throughput)
      - bound of about 7.1
      - 5.27
      - top-signoff-6
 
-The L2 must return evict credits in the order in which the beats were sent,
-and only once a later fill request sees the beat. The block hands each
-returned credit to the slice at the head of its send order, so credits out of
-order would be given to the wrong slice.
+The L2 must return evict credits as *Marettimo-ROP interface*, Credits, asks.
+The block hands each returned credit to the slice at the head of its send
+order, so credits out of order would be given to the wrong slice.
 
 Test mode and scan
 ------------------

@@ -54,12 +54,15 @@ A core reset alone:
 * drives ``sx0_ready`` and ``sx1_ready`` low no later than the third rising
   edge of ``clk`` that samples ``rst_n`` low, and keeps them low until every
   slice has cleared its 64 tags and returned its quad credits, which takes at
-  most 100 ``clk`` cycles after ``rst_n`` rises;
+  most 100 ``clk`` cycles after ``rst_n`` rises, and then while a table write
+  or command that waited through the reset runs;
 * drives ``l2f_link_up`` and ``l2e_link_up`` low (see the L2 channels);
 * leaves a register access in progress waiting. It is carried out exactly once
-  after the core leaves reset, and ``rp_ack`` follows. A write to the table that
-  was caught by the reset is applied to the table after the reset, and the
-  requests that follow wait until it is;
+  after the core leaves reset, and ``rp_ack`` follows. A table write whose
+  ``rp_req`` is still high when ``rst_n`` falls, acknowledged or not, is applied
+  to the table after the reset, and the requests that follow wait until it is.
+  A table write whose ``rp_req`` has fallen may be lost with the rest of the
+  table;
 * may leave a tile whose write-back it cut with some beats new and some old in
   the L2.
 
@@ -125,6 +128,8 @@ Pixel ``i`` of a quad lies at ``x = {qx, i[0]}``, ``y = {qy, i[1]}``. Its tile i
 ``tile_x = x[15:2]`` and ``tile_y = y[15:2]``, of which the low 13 bits form the
 tile address ``{tile_y[12:0], tile_x[12:0]}``. Its place in the tile is
 ``p = {y[1:0], x[1:0]}``. A quad goes to slice ``{tile_y[0], tile_x[1:0]}``.
+Its line in that slice is ``{tile_y[3:1], tile_x[4:2]}``, so any window of
+32 x 16 tiles fits in the block.
 
 Order. Quads are blended in the order in which they were accepted. Between two
 quads accepted at the same edge, ``sx0`` comes first. Two fragments to one pixel
@@ -194,7 +199,9 @@ Credits. The block starts with 8 request credits and 16 evict beat credits. It
 sends a request or a beat only while it holds a credit, and the L2 returns one
 credit per ``l2f_req_credit`` or ``l2e_credit`` pulse. The L2 returns an evict
 beat's credit only once the beat is written where every later fill request sees
-it, and returns evict credits in the order in which the beats were sent.
+it, and returns evict credits in the order in which the beats were sent. It
+must return each evict credit once its beat is written, without waiting for
+later beats or requests.
 
 Fill. The L2 answers each request with nine beats, in beat order, under the
 request's id. Beats of different responses may interleave, and responses may
@@ -314,12 +321,13 @@ arrive up to the input delay after the edge at which ``rp_req`` rises.
      - ``STATUS``
      - read
      - [0] busy (a quad held at the top or any slice not idle), [1] a command
-       or table write running, [2] ``l2f_link_up``, [3] ``l2e_link_up``
+       or table write running, [2] ``l2f_link_up``, [3] ``l2e_link_up``,
+       [31:4] zero
    * - 0x008
      - ``COMMAND``
      - write
      - [0] flush, [1] invalidate; both set runs flush then invalidate. A write
-       of 0 is acknowledged without a drain. Reads 0.
+       of 0 is acknowledged without a drain. Bits [31:2] ignored. Reads 0.
    * - 0x00C
      - ``DROPPED_FILL_BEATS``
      - read
@@ -333,7 +341,8 @@ arrive up to the input delay after the edge at which ``rp_req`` rises.
      - read, write
      - entry ``e``, word 1: constant color, RGBA8
 
-Other addresses read 0 and ignore writes, and are acknowledged.
+Other addresses read 0 and ignore writes, and are acknowledged. Writes to
+``ID``, ``STATUS`` and ``DROPPED_FILL_BEATS`` are ignored and acknowledged.
 
 A write to ``BLEND_STATE0`` or ``BLEND_STATE1`` closes both quad ports, waits
 until no quad is held at the top and every slice is idle with all its quad
@@ -343,10 +352,17 @@ value. The ports reopen only once every copy is written, so quads accepted
 after they reopen, and every quad accepted after the acknowledge, blend with
 the new one. A write to ``COMMAND`` runs
 the same drain, then the command in every slice, and acknowledges when every
-slice has finished. A flush writes back every dirty line and marks it clean, and
-it finishes only once the credit of every beat that it sent is back. An
-invalidate marks every line invalid and drops dirty data. Reads are answered
-without a drain.
+slice has finished. The ports stay closed until every slice has finished, so
+the command covers the quads accepted before they close. They reopen before
+``rp_ack`` rises, and quads accepted from then on are not covered. A flush
+writes back every dirty line and marks it clean, and it finishes only once the
+credit of every beat that it sent is back. An invalidate marks every line invalid and drops dirty data. Reads are answered
+without a drain. At the clock periods of functional mode, with ``reg_rst_n``
+high for at least three ``reg_clk`` cycles before ``rp_req`` rises, a read, a
+write of 0 to ``COMMAND`` and a write to any address other than ``COMMAND``
+and the blend-state table raise ``rp_ack`` within eight ``reg_clk`` cycles of
+``rp_req`` rising, unless a core reset, or a table write written again after
+one, holds them.
 
 .. list-table:: Blend-state word 0
    :header-rows: 1

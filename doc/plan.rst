@@ -38,8 +38,17 @@ New tiles are bounded by the fill channel. A fill is nine beats on a channel
 that carries one beat per clock, which limits the block to one new tile every
 nine clocks. A stream of tiles that are touched once each runs at no more than
 16/9, about 1.8 pixels per clock (7.1 samples per clock), for the whole block.
-``+test=newtiles`` measures 5.27 samples per clock with an L2 that answers at
-once. Several effects keep it below the bound:
+``+test=newtiles`` measures 5.27 samples per clock on tiles that are each new.
+They come in 4x2 blocks, eight blocks across and two down to an area of
+32 x 4 tiles on 16 lines of each slice, and then the same in the area 32 tiles
+further along x, so every tile misses and from the 129th on its victim is dirty.
+Port 0 takes the tiles of even ``tile_x`` and port 1 the odd ones, each tile as
+its four full quads back to back with one color a pixel. The L2 puts a
+response's first beat and the request credit on the pins in the clock after
+the request, without interleaving, and each evict credit in the clock after
+its beat. The figure counts the covered samples accepted on both ports over
+3,000 clocks from the 400th clock of the test. Several effects keep it below
+the bound:
 
 * Each slice keeps one miss open. A fill takes about the L2 latency plus
   25 clocks from the miss to its last write, and a later miss waits at Q2
@@ -246,7 +255,8 @@ past the assumption, so the lanes keep two stages.
 Lines and misses
 ----------------
 
-The tag RAM is direct-mapped with 64 lines. A tag word holds valid, dirty and
+The tag RAM is direct-mapped with 64 lines, and a tile takes the line that
+*Marettimo-ROP interface*, Quad ports, gives. A tag word holds valid, dirty and
 the 26-bit tile address. The state that changes every clock stays in
 registers beside it:
 
@@ -675,7 +685,8 @@ A command runs the same drain, broadcasts ``ctl_cmd`` and acknowledges when all
 eight ``sts_cmd_done`` pulses are in. A write of 0 to ``COMMAND`` does nothing
 and is acknowledged at once, without a drain. After a register-port reset the
 controller may still be finishing a write or command, and a new table write or
-command waits until it is idle. Reads are answered at once.
+command waits until it is idle. Reads are answered without a drain, in the
+time that *Marettimo-ROP interface*, Register port, gives.
 
 On an idle block with no dirty line, an invalidate or a flush is acknowledged
 within 200 ``clk`` cycles plus six ``reg_clk`` cycles of ``rp_req`` rising. A
@@ -770,18 +781,26 @@ at edge 7, clear their tags for 64 clocks, return seven credits at edges 72 to
 78, and the credits reach the counter five clocks later. The ports open at
 edge 84, and ready rises at edge 85, 84 to 85 clocks after ``rst_n`` rises. A
 table write that is written again after the reset (below) keeps the ports shut
-for its drain, its write and its five-clock wait, about seven clocks more.
-These edges are read from the RTL, and the interface allows 100 clocks.
+for its drain, its write and its five-clock wait, about seven clocks more. A
+flush or an invalidate that waited through the reset keeps them shut for its
+drain, its walk of 64 clocks and the return of ``sts_cmd_done``, so ready rises
+at about edge 165, and at about edge 231 for a command of 11, which runs both
+walks. These edges are read from the RTL. The interface allows 100 clocks for
+the tag clear and the credit return, and no requirement bounds the time of a
+command that waited.
 
 A reset of one domain alone acts as follows.
 
 * Core reset alone. The handshake is not reset. It holds the access in
   progress and starts it again once the west core reset has ended, so a read
-  returns post-reset state and a table write lands on the reset table. A table
-  write whose acknowledge is still crossing back when the core reset comes is
-  written again once the core is up, and later requests wait until it is. The
-  links stay low until the east end leaves reset, and both sides of each L2
-  channel restart at the reset credit counts.
+  returns post-reset state and a table write lands on the reset table. It also
+  holds an acknowledged table write until the ``clk`` side sees the request
+  fall, and a core reset that finds the write there marks it to be written
+  again once the core is up; later requests wait until it is. Either way a
+  table write whose ``rp_req`` is still high when ``rst_n`` falls is in the
+  table after the reset, as *Marettimo-ROP interface*, Clocks and resets,
+  gives. The links stay low until the east end leaves reset, and both sides of
+  each L2 channel restart at the reset credit counts.
 * Register reset alone. Both sides of the handshake reset and the access is
   dropped. The drain and command controller runs on the core reset. A drain
   that has started therefore finishes, and the next table write or command
@@ -1193,7 +1212,8 @@ run. The runs are:
        (20 to 40 with seed 22), out of order and interleaved.
      - all tiles and reads match the model
    * - ``+test=newtiles``
-     - a stream of tiles touched once each, with an L2 that answers at once
+     - a stream of tiles touched once each, with the order, ports and L2 given
+       under Throughput
      - ``FIGURE new_tile_samples_per_clock`` is recorded against the bound of
        about 7.1, with no pass bar
    * - ``+test=singles``

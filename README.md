@@ -67,7 +67,7 @@ fills open with their request* (in `runs/`) records the ECO.
 |---|---|---|---|---|
 | fill window (*Open fills*) | beats under a waiting request's id, in its request's clock and after its beat 8, dropped and counted; no hang | `+test=stray_window` passes on the patched RTL and on the synthesized and final netlists, and fails on the RTL of release 1.0 | top-eco1-signoff-2 (bench, gatesim) | met |
 | sustained fill rate | 31.95 samples per clock or more | 32.0 | bench `+test=workload`, top-eco1-signoff-2 | met |
-| new tiles, touched once | about 7.1 samples per clock (bound, no limit) | 5.27 | bench `+test=newtiles`, top-eco1-signoff-2 | recorded |
+| new tiles, touched once | about 7.1 samples per clock (bound, no limit) | 5.27 | bench `+test=newtiles` (traffic in *Marettimo-ROP plan*, Throughput), top-eco1-signoff-2 | recorded |
 | ECO against the released top | ports, pins, pin order, outline, clock tree and placement frozen; goals on the cells and nets it changes | frozen passes; 154 cells added (goal 171 at most), 82 removed (82), none resized or moved (0), 354 nets rerouted (400) | top-eco1-signoff-2 | met |
 | slice setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 1.111 ns, slack 0 or more | +0.0357 ns (func), +8.92 ns (shift) | slice-signoff-10 | met |
 | slice hold at FF, 8 ps | slack 0 or more | +0.0138 ns | slice-signoff-10 | met |
