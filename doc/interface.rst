@@ -198,10 +198,9 @@ byte holds the color index of sample ``s`` in bits ``[2s+1:2s]``.
 Credits. The block starts with 8 request credits and 16 evict beat credits. It
 sends a request or a beat only while it holds a credit, and the L2 returns one
 credit per ``l2f_req_credit`` or ``l2e_credit`` pulse. The L2 returns an evict
-beat's credit only once the beat is written where every later fill request sees
-it, and returns evict credits in the order in which the beats were sent. It
-must return each evict credit once its beat is written, without waiting for
-later beats or requests.
+beat's credit once the beat is written where every later fill request sees it,
+not before, and without waiting for later beats or requests. It returns evict
+credits in the order in which the beats were sent.
 
 Fill. The L2 answers each request with nine beats, in beat order, under the
 request's id. Beats of different responses may interleave, and responses may
@@ -356,11 +355,12 @@ slice has finished. The ports stay closed until every slice has finished, so
 the command covers the quads accepted before they close. They reopen before
 ``rp_ack`` rises, and quads accepted from then on are not covered. A flush
 writes back every dirty line and marks it clean, and it finishes only once the
-credit of every beat that it sent is back. An invalidate marks every line invalid and drops dirty data. Reads are answered
-without a drain. At the clock periods of functional mode, with ``reg_rst_n``
-high for at least three ``reg_clk`` cycles before ``rp_req`` rises, a read, a
-write of 0 to ``COMMAND`` and a write to any address other than ``COMMAND``
-and the blend-state table raise ``rp_ack`` within eight ``reg_clk`` cycles of
+credit of every beat that it sent is back. An invalidate marks every line
+invalid and drops dirty data. Reads are answered without a drain. At the clock
+periods of functional mode, with ``reg_rst_n`` high for at least three
+``reg_clk`` cycles before ``rp_req`` rises, a read, a write of 0 to
+``COMMAND`` and a write to any address other than ``COMMAND`` and the
+blend-state table raise ``rp_ack`` within eight ``reg_clk`` cycles of
 ``rp_req`` rising, unless a core reset, or a table write written again after
 one, holds them.
 

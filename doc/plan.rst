@@ -796,11 +796,10 @@ A reset of one domain alone acts as follows.
   returns post-reset state and a table write lands on the reset table. It also
   holds an acknowledged table write until the ``clk`` side sees the request
   fall, and a core reset that finds the write there marks it to be written
-  again once the core is up; later requests wait until it is. Either way a
-  table write whose ``rp_req`` is still high when ``rst_n`` falls is in the
-  table after the reset, as *Marettimo-ROP interface*, Clocks and resets,
-  gives. The links stay low until the east end leaves reset, and both sides of
-  each L2 channel restart at the reset credit counts.
+  again once the core is up; later requests wait until it is. *Marettimo-ROP
+  interface*, Clocks and resets, gives which table writes this keeps. The links
+  stay low until the east end leaves reset, and both sides of each L2 channel
+  restart at the reset credit counts.
 * Register reset alone. Both sides of the handshake reset and the access is
   dropped. The drain and command controller runs on the core reset. A drain
   that has started therefore finishes, and the next table write or command
